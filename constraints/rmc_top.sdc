@@ -32,6 +32,11 @@ if {![info exists ::env(TIMING_MODEL_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
+# Fanout. Without a limit the input lanes' counter enables reached 480 ps of
+# slew at SS against 320 ps (runs/009), so repair splits every net of more
+# than 32 loads, as in the partition.
+set_max_fanout 32 [current_design]
+
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -75,8 +80,60 @@ set ring_inputs [concat [delete_from_list [get_ports ring_in_*] [get_ports ring_
   [get_ports ring_out_ready] $ring_scan_inputs]
 set ring_outputs [concat [delete_from_list [get_ports ring_out_*] [get_ports ring_out_ready]] \
   [get_ports ring_in_ready] $ring_scan_outputs]
-set at_clk [at_mean_arrival clk]
-set at_ring_clk [at_mean_arrival ring_clk]
+
+# The port delays count from the mean clock arrival at the top's own
+# registers, which hold every port of the unit. The flow and sign-off see the
+# partitions as blocks, whose registers stay out of the mean. A flat session
+# that reads the partitions' netlists names them in ::rmc_flat_partitions, so
+# that its reference is the same registers' and not the mean over all 38,000.
+proc rmc_port_reference {clock} {
+  if {![info exists ::rmc_flat_partitions]} {
+    return [at_mean_arrival $clock]
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set own {}
+  dict for {pin corners} $pins {
+    set label [sta::get_full_name $pin]
+    set inside 0
+    foreach partition $::rmc_flat_partitions {
+      if {[string match $partition/* $label]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      dict set own $pin $corners
+    }
+  }
+  set times {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set own_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "rmc_port_reference: no register of the top's own on $name"
+  }
+  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  return [list -clock $name -reference_pin $pin]
+}
+set at_clk [rmc_port_reference clk]
+set at_ring_clk [rmc_port_reference ring_clk]
 
 if {$mode eq "func"} {
   # Sample streams

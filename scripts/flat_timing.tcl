@@ -218,6 +218,7 @@ proc run {} {
     set ::env(SIGNOFF_CORNER) $corner
   }
   set ::clock_tree_built 1
+  set ::rmc_flat_partitions $partitions
   source $::env(SDC)
   foreach clock [all_clocks] {
     if {![$clock is_propagated]} {
@@ -232,7 +233,13 @@ proc run {} {
     if {![llength $outputs]} {
       error "no m_axis_* outputs"
     }
-    set_output_delay {*}[at_mean_arrival clk] -max $budget $outputs
+    # The top's SDC defines the port reference; a case's own SDC may not.
+    if {[info commands rmc_port_reference] ne ""} {
+      set reference [rmc_port_reference clk]
+    } else {
+      set reference [at_mean_arrival clk]
+    }
+    set_output_delay {*}$reference -max $budget $outputs
     puts "  output delay $budget ps on [llength $outputs] m_axis_* outputs"
   }
 
@@ -349,14 +356,37 @@ proc check_timing {unclocked scan_unclocked} {
   set count 0
   regexp {There are (\d+) unconstrained endpoints} [read $channel] -> count
   close $channel
+  # In func the SDC makes the scan inputs false paths: a chain's first SI pin
+  # is reached from its scan_in port alone, and scan_en = 0 deselects it. Such
+  # a pin is counted apart; any other SI or D pin without a check fails.
   set open_inputs {}
+  set scan_fed {}
   foreach pin [sta::all_registers -data_pins] {
-    if {[get_property $pin lib_pin_name] ni {D SI}} {
+    set lib_pin [get_property $pin lib_pin_name]
+    if {$lib_pin ni {D SI}} {
       continue
     }
-    if {[get_property $pin slack_max] eq "INF" && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+    if {[get_property $pin slack_max] ne "INF" || [sta::pin_sim_logic_value $pin] in {0 1}} {
+      continue
+    }
+    set from_scan_in 0
+    if {$mode eq "func" && $lib_pin eq "SI"} {
+      set starts [get_fanin -to $pin -startpoints_only -flat]
+      set from_scan_in [llength $starts]
+      foreach start $starts {
+        if {![get_property $start is_port] || ![string match {scan_in*} [get_full_name $start]]} {
+          set from_scan_in 0
+        }
+      }
+    }
+    if {$from_scan_in} {
+      lappend scan_fed [get_full_name $pin]
+    } else {
       lappend open_inputs [get_full_name $pin]
     }
+  }
+  if {[llength $scan_fed]} {
+    puts "  [llength $scan_fed] SI pins fed only by scan_in ports, which the SDC makes false in func, first [lindex $scan_fed 0]"
   }
   puts "  unconstrained endpoints: $count, register D and SI pins without a setup check [llength $open_inputs]"
   if {[llength $open_inputs]} {

@@ -5,6 +5,7 @@
 # built and joined afterwards to the leaf net of the nearest register.
 proc clock_detach_macros {masters} {
   set ::clock_detached {}
+  set ::clock_macro_leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $masters} {
       continue
@@ -57,8 +58,49 @@ proc clock_reattach_macros {} {
       utl::error FLW 932 "No register leaf net found for $name."
     }
     $pin connect $nearest
+    dict set ::clock_macro_leaves [$nearest getName] 1
     utl::info FLW 931 [format "%s clocked from %s, its driver %.1f um away" $name [$nearest getName] \
       [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  }
+  clock_strengthen_macro_leaves
+}
+
+# A leaf that takes an SRAM gains its clock pin and up to 60 um of wire. In
+# the partition's run C one such leaf gave its registers 61.7 ps of clock
+# slew at TT against 60 ps, so each leaf driver that took an SRAM becomes the
+# strongest buffer of its family and threshold voltage.
+proc clock_strengthen_macro_leaves {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  if {![info exists ::clock_macro_leaves]} {
+    return
+  }
+  foreach name [dict keys $::clock_macro_leaves] {
+    set net [$block findNet $name]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 933 "Leaf net $name has no driving cell."
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+      utl::warn FLW 934 "Leaf net $name is driven by $master, not a buffer; left as it is."
+      continue
+    }
+    set stronger BUFx16f_ASAP7_75t_$vt
+    if {$drive >= 16} {
+      continue
+    }
+    set new [$db findMaster $stronger]
+    if {$new eq "NULL"} {
+      utl::error FLW 935 "No master $stronger."
+    }
+    $driver swapMaster $new
+    utl::info FLW 936 "[$driver getName] on leaf $name: $master to $stronger"
   }
 }
 

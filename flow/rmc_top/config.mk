@@ -73,7 +73,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# The top register read missed by 50.4 ps at sign-off with the flow's slack
+# at zero (runs/009), so repair aims 50 ps past it; the top has few cells.
+export SETUP_SLACK_MARGIN = 50
+# Repair aims 10% inside the slew limit, as in the partition
+export SLEW_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

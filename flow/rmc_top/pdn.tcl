@@ -16,8 +16,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 11.25 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+# The mesh carries about 1 A at 4 W/mm2 to the bumps. Straps of 1.6 um every
+# 20 um gave 5.1% of drop (runs/009): M8 and M9 here are power only (signals
+# stop at M7), so the straps are 1.8 um wide (the deck's width limit is 2 um,
+# and from 1.805 um M8 wants two cuts) and 5.6 um apart, a third of each layer
+# for each net.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -27,12 +32,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Over the partitions. Straps 11.25 um apart from 8.356 um past the origin put
+# Over the partitions. Straps 5.625 um apart from 8.356 um past the origin put
 # a VDD and a VSS strap over each SRAM column, whose centres are 8.9 and
-# 98.9 um in, and feed the partition's M6 pins where they cross.
+# 98.9 um in, and feed the partition's M6 pins where they cross. At 11.25 um
+# the partition's own drop reached 1.10% on VSS (runs/008); halving the
+# distance between feed points quarters the M6 straps' share of it.
 lassign [macro_size rmc_bank] width height
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rmc_bank \
   -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 11.25 -offset 8.356
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 5.625 -offset 8.356
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
