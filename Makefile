@@ -151,6 +151,26 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(BANK_RESULTS)/6_final.o
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 
+# ECO stage on the routed database (flow/lib/eco.tcl), and the final stages
+# again. It always starts from the layout before the first ECO and that
+# layout's extracted parasitics, which the first run keeps aside.
+# $(call eco_stage,ORFS command,results folder)
+define eco_stage
+	test -f $(2)/5_route_pre_eco.odb || cp $(2)/5_route.odb $(2)/5_route_pre_eco.odb
+	test -f $(2)/6_final_pre_eco.spef || cp $(2)/6_final.spef $(2)/6_final_pre_eco.spef
+	$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl ODB_FILE=$(2)/5_route_pre_eco.odb \
+		ECO_SPEF=$(2)/6_final_pre_eco.spef ECO_OUT=$(2)/5_route.odb RUN_LOG_NAME_STEM=eco
+	$(1) do-finish
+	$(1) do-gds
+endef
+
+.PHONY: eco-bank eco-top
+eco-bank:
+	$(call eco_stage,$(BANK_ORFS),$(BANK_RESULTS))
+
+eco-top:
+	$(call eco_stage,$(TOP_ORFS),$(TOP_RESULTS))
+
 .PHONY: check-floorplan-top report-top image-top
 check-floorplan-top:
 	LEVEL=rmc_top DESIGN=$(TOP_RESULTS)/3_place.odb CONFIG=flow/rmc_top/config.mk \
@@ -208,7 +228,7 @@ signoff:
 # The project's own checks of targets that sign-off does not measure
 OWN_CHECKS = check-xreset check-depth check-vt-bank check-vt-top check-scan-bank check-scan-top \
 	check-flat-timing check-clock-tree check-eco-budget check-idle-power
-OWN_SELFTESTS = selftest-xreset selftest-depth selftest-vt-share selftest-scan-shift selftest-flat-timing selftest-clock-tree selftest-eco-budget \
+OWN_SELFTESTS = selftest-xreset selftest-depth selftest-vt-share selftest-scan-shift selftest-flat-timing selftest-flat-si selftest-clock-tree selftest-eco-budget \
 	selftest-idle-power
 
 .PHONY: own-checks

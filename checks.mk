@@ -66,7 +66,7 @@ selftest-scan-shift:
 # registers and the ECO's output budget. Each session is one corner and mode.
 
 .PHONY: check-flat-timing check-clock-tree check-eco-budget
-.PHONY: selftest-flat-timing selftest-clock-tree selftest-eco-budget
+.PHONY: selftest-flat-timing selftest-flat-si selftest-clock-tree selftest-eco-budget
 
 FLAT_OUT = $(BUILD)/flat_timing
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
@@ -141,6 +141,26 @@ endef
 
 selftest-flat-timing:
 	$(call flat_selftest,flat-timing,$(FLAT_CASE)/top.spef,FAIL flat-timing: slow/func: setup slack -[0-9.]+ ps)
+
+# An SI pin left without a check must still fail when a register, not a scan
+# input, feeds it: the case's SDC with a false path to one such pin.
+FLAT_SI_CASE = $(FLAT_OUT)/selftest/si_false.sdc
+
+selftest-flat-si:
+	@mkdir -p $(FLAT_OUT)/selftest
+	@cp $(FLAT_CASE)/top.sdc $(FLAT_SI_CASE)
+	@echo 'set_false_path -to [get_pins u_in_0/SI]' >> $(FLAT_SI_CASE)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing $(FLAT_CASE_INPUTS) \
+			FLAT_SDC=$(FLAT_SI_CASE) FLAT_TOP_SPEF=$(FLAT_CASE)/top.spef \
+			FLAT_OUT=$(FLAT_OUT)/selftest/si > $(FLAT_OUT)/selftest/si.log 2>&1; then \
+		echo "FAIL selftest-flat-si: check-flat-timing passed its bad input"; exit 1; \
+	fi; \
+	grep '^FAIL flat-timing: ' $(FLAT_OUT)/selftest/si.log; \
+	if ! grep -Eq '^FAIL flat-timing: .*slow/func: .*1 register D or SI pins unconstrained, first u_in_0/SI' \
+			$(FLAT_OUT)/selftest/si.log; then \
+		echo "FAIL selftest-flat-si: check-flat-timing did not fail on u_in_0/SI, see $(FLAT_OUT)/selftest/si.log"; exit 1; \
+	fi; \
+	echo "PASS selftest-flat-si"
 
 selftest-clock-tree:
 	$(call flat_selftest,clock-tree,tests/cases/clock-tree/top.spef,FAIL clock-tree: slow/func: skew [0-9.]+ ps over 100 ps(; fast/func: skew [0-9.]+ ps over 100 ps)?)
