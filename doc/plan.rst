@@ -303,10 +303,18 @@ the partition's own drop is computed with feed points only where those straps
 cross its M6 pins, so the sideways drop along M6 is counted at the partition
 level. Every 256x64 macro is counted at 6 mW and every 64x28 at 1 mW.
 
+The unit draws about 1 A at some 4 W/mm2, most of it in the partitions'
+SRAMs. The top routes no signal above M7, so its M8 and M9 straps are 1.8 um
+wide (under the deck's 2 um limit) at a 5.6 um pitch, a third of each layer
+for each net; at 1.6 um every 20 um the mesh alone gave 5% of drop. Over the
+partitions the top's M7 straps stand 5.625 um apart, which feeds each
+partition's M6 straps twice as often as the 11.25 um of the spine and
+channels.
+
 The bump array has 16 um pads on a 40 um grid, starting 27.5 um in from the
-die's corner, with VDD and VSS alternating like a checkerboard. The grid is
-twice the M9 pitch, so every pad covers one M9 strap of each net, and the
-top's IR run is fed on its own net's straps under each pad
+die's corner, with VDD and VSS alternating like a checkerboard. Every pad
+covers two or three M9 straps of each net, and the top's IR run is fed on its
+own net's straps under each pad
 (``scripts/bump_points.tcl``). The partition's feed points come from its
 grid and the top's M7 pitch (``scripts/feed_points.tcl``). The coefficient
 SRAMs have M4 rails only 96 nm wide, so they get their own M5 straps at a

@@ -5,7 +5,6 @@
 # built and joined afterwards to the leaf net of the nearest register.
 proc clock_detach_macros {masters} {
   set ::clock_detached {}
-  set ::clock_macro_leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $masters} {
       continue
@@ -57,51 +56,59 @@ proc clock_reattach_macros {} {
     if {$nearest eq "NULL"} {
       utl::error FLW 932 "No register leaf net found for $name."
     }
-    $pin connect $nearest
-    dict set ::clock_macro_leaves [$nearest getName] 1
-    utl::info FLW 931 [format "%s clocked from %s, its driver %.1f um away" $name [$nearest getName] \
-      [expr {$best / double([$block getDbUnitsPerMicron])}]]
+    set buffer [clock_buffer_macro $pin $nearest]
+    utl::info FLW 931 [format "%s clocked by %s from %s, whose driver is %.1f um away" $name $buffer \
+      [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
   }
-  clock_strengthen_macro_leaves
+  global_connect
 }
 
-# A leaf that takes an SRAM gains its clock pin and up to 60 um of wire. In
-# the partition's run C one such leaf gave its registers 61.7 ps of clock
-# slew at TT against 60 ps, so each leaf driver that took an SRAM becomes the
-# strongest buffer of its family and threshold voltage.
-proc clock_strengthen_macro_leaves {} {
+# An SRAM's clock pin loads 25 fF, as much as fifty flip-flops. Hung on a leaf
+# net it slowed that leaf's edges: in the partition's run C a flip-flop beside
+# one had 61.7 ps of clock slew at TT against 60 ps. So each SRAM gets a
+# buffer of its own, of the leaf driver's type, placed beside that driver and
+# driven from the same net, so that it sees the same arrival and the leaf's
+# registers keep their load. Detailed placement after the repair legalizes it.
+proc clock_buffer_macro {pin leaf} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
-  if {![info exists ::clock_macro_leaves]} {
-    return
+  set driver NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
   }
-  foreach name [dict keys $::clock_macro_leaves] {
-    set net [$block findNet $name]
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      utl::error FLW 933 "Leaf net $name has no driving cell."
-    }
-    set master [[$driver getMaster] getName]
-    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master -> drive vt]} {
-      utl::warn FLW 934 "Leaf net $name is driven by $master, not a buffer; left as it is."
-      continue
-    }
-    set stronger BUFx16f_ASAP7_75t_$vt
-    if {$drive >= 16} {
-      continue
-    }
-    set new [$db findMaster $stronger]
-    if {$new eq "NULL"} {
-      utl::error FLW 935 "No master $stronger."
-    }
-    $driver swapMaster $new
-    utl::info FLW 936 "[$driver getName] on leaf $name: $master to $stronger"
+  if {$driver eq "NULL"} {
+    utl::error FLW 933 "Leaf net [$leaf getName] has no driving cell."
   }
+  set source NULL
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set source [$iterm getNet]
+    }
+  }
+  if {$source eq "NULL"} {
+    utl::error FLW 934 "The driver of leaf net [$leaf getName] has no input net."
+  }
+  set index 0
+  while {[$block findInst clkbuf_sram_$index] ne "NULL"} {
+    incr index
+  }
+  set name clkbuf_sram_$index
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $source
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
+  $buffer setOrient [$driver getOrient]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  return $name
 }
 
 proc clock_pin_centre {pin} {
