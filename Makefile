@@ -154,12 +154,16 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(BANK_RESULTS)/6_final.o
 # ECO stage on the routed database (flow/lib/eco.tcl), and the final stages
 # again. It always starts from the layout before the first ECO and that
 # layout's extracted parasitics, which the first run keeps aside.
+# Setup repair in the ECO aims only a little past zero, so that it touches
+# few paths that already meet.
+ECO_SETUP_MARGIN ?= 10
 # $(call eco_stage,ORFS command,results folder)
 define eco_stage
 	test -f $(2)/5_route_pre_eco.odb || cp $(2)/5_route.odb $(2)/5_route_pre_eco.odb
 	test -f $(2)/6_final_pre_eco.spef || cp $(2)/6_final.spef $(2)/6_final_pre_eco.spef
 	$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl ODB_FILE=$(2)/5_route_pre_eco.odb \
-		ECO_SPEF=$(2)/6_final_pre_eco.spef ECO_OUT=$(2)/5_route.odb RUN_LOG_NAME_STEM=eco
+		ECO_SPEF=$(2)/6_final_pre_eco.spef ECO_OUT=$(2)/5_route.odb RUN_LOG_NAME_STEM=eco \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
 	$(1) do-finish
 	$(1) do-gds
 endef
@@ -221,6 +225,7 @@ signoff:
 	$(MAKE) final-bank
 	$(MAKE) abstract-bank BANK_ABSTRACT_SOURCE=6_final
 	$(MAKE) final-top
+	$(MAKE) eco-top
 	signoff run signoff/rmc_bank.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rmc_bank
 	signoff run signoff/rmc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rmc_top
 	$(MAKE) own-checks

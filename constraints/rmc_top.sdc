@@ -155,9 +155,11 @@ if {$mode eq "func"} {
   # Each scan input reaches only the SI pin of its chain's first flip-flop,
   # which scan_en = 0 deselects (make check-scan-top traces this). Neither
   # the partitions' timing views nor a flat session sees that case analysis
-  # through the SI pins, so the scan inputs are not timed in func. They are
-  # timed in shift.
-  set_false_path -from [get_ports scan_in*]
+  # through the SI pins, so the scan inputs' setup is not timed in func; it
+  # is timed in shift. Their hold stays, because the flow times func only
+  # and repairs hold there: with the scan inputs wholly false in func, the
+  # first flip-flop of chain 9 missed hold in shift by 15.6 ps at TT.
+  set_false_path -setup -from [get_ports scan_in*]
 } else {
   # Every port while shifting
   set_input_delay {*}$at_clk -max 4000 $clk_inputs

@@ -356,7 +356,7 @@ proc check_timing {unclocked scan_unclocked} {
   set count 0
   regexp {There are (\d+) unconstrained endpoints} [read $channel] -> count
   close $channel
-  # In func the SDC makes the scan inputs false paths: a chain's first SI pin
+  # In func the SDC leaves the scan inputs' setup out: a chain's first SI pin
   # is reached from its scan_in port alone, and scan_en = 0 deselects it. Such
   # a pin is counted apart; any other SI or D pin without a check fails.
   set open_inputs {}
@@ -386,7 +386,7 @@ proc check_timing {unclocked scan_unclocked} {
     }
   }
   if {[llength $scan_fed]} {
-    puts "  [llength $scan_fed] SI pins fed only by scan_in ports, which the SDC makes false in func, first [lindex $scan_fed 0]"
+    puts "  [llength $scan_fed] SI pins fed only by scan_in ports, whose setup the SDC leaves out in func, first [lindex $scan_fed 0]"
   }
   puts "  unconstrained endpoints: $count, register D and SI pins without a setup check [llength $open_inputs]"
   if {[llength $open_inputs]} {

@@ -91,4 +91,4 @@ reason = "bits 24 to 31 of a partition's reply are constant 0, because no partit
 [[crossing]]
 scheme = "static"
 from = ["scan_in"]
-reason = "in func a scan input reaches only the SI pin of its chain's first flip-flop, which scan_en = 0 deselects, so it is not timed there"
+reason = "in func a scan input reaches only the SI pin of its chain's first flip-flop, which scan_en = 0 deselects, so its setup is not timed there; its hold is"

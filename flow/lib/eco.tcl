@@ -22,8 +22,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 if {![file exists $::env(ECO_SPEF)]} {
   utl::error FLW 950 "No extracted parasitics at $::env(ECO_SPEF)."
 }
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $::env(ECO_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 proc eco_slacks {label} {
@@ -35,10 +35,131 @@ eco_slacks "before the ECO"
 
 set block [ord::get_db_block]
 
+# Clock outliers. A register placed far from the leaf that clocks it gets a
+# slow clock edge: on the top's first layout two result registers sat 94 and
+# 98 um from their leaf driver, and one input register 80 um from a repair
+# buffer behind its leaf, with up to 88.8 ps of clock slew at TT against 60.
+# Each register more than ECO_CLOCK_REACH um (40) from the driver of its clock net
+# moves to the leaf of the same tree whose driver stands nearest; a buffer
+# left driving nothing is removed. Leaves of one tree are balanced, so the
+# register's arrival changes by about the tree's skew, and the repair below
+# sees it.
+proc eco_leaf_root {net} {
+  for {set step 0} {$step < 4} {incr step} {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+      return $root
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set ::eco_nets {}
+proc eco_clock_outliers {reach} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root] && [eco_driver $net] ne "NULL"} {
+      dict lappend leaves $root $net
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set far [eco_distance [$driver getInst] $inst]
+    if {$far <= $reach} {
+      continue
+    }
+    set root [eco_leaf_root $net]
+    if {$root eq "" || ![dict exists $leaves $root]} {
+      utl::warn FLW 953 "[$inst getName] is [format %.1f $far] um from its clock driver, on no leaf tree; left as it is."
+      continue
+    }
+    set best NULL
+    set near 0
+    foreach leaf [dict get $leaves $root] {
+      set distance [eco_distance [[eco_driver $leaf] getInst] $inst]
+      if {$best eq "NULL" || $distance < $near} {
+        set best $leaf
+        set near $distance
+      }
+    }
+    if {$best eq $net || $near >= $far} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $best
+    dict set ::eco_nets [$net getName] $net
+    dict set ::eco_nets [$best getName] $best
+    utl::info FLW 954 [format "%s moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] $far [$best getName] $near]
+    incr moved
+    # A buffer that now drives nothing goes
+    if {[llength [$net getITerms]] == 1 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [$driver getInst]
+      foreach iterm [$buffer getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && ![$other isSpecial] && $other ne $net} {
+          dict set ::eco_nets [$other getName] $other
+        }
+      }
+      utl::info FLW 955 "[$buffer getName] drove nothing more and was removed."
+      dict unset ::eco_nets [$net getName]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  utl::info FLW 956 "$moved registers moved to a nearer clock leaf."
+}
+set reach 40
+if {[env_var_exists_and_non_empty ECO_CLOCK_REACH]} {
+  set reach $::env(ECO_CLOCK_REACH)
+}
+eco_clock_outliers $reach
+
 # Cells as they stand, to find what the repair touched
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
 }
 
 remove_fillers
@@ -56,6 +177,9 @@ set touched {}
 set added 0
 set changed 0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name]} {
@@ -80,6 +204,11 @@ foreach name [dict keys $before] {
   }
 }
 set cleared 0
+dict for {name net} $::eco_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
