@@ -148,7 +148,9 @@ plusargs in ``design.json``.
      - serious
      - Port delays count from the mean clock arrival at the port registers,
        which chip integration balances to. The constraints say so with
-       ``at_mean_arrival``.
+       ``rmc_port_reference``: ``at_mean_arrival`` in the flow and sign-off,
+       and the same mean over the top's own registers in a flat session,
+       which also reads the partitions' registers.
      - sign-off's port budgets, and the flat timing script with the ECO's
        550 ps output delay on the base layout
    * - DR15
@@ -202,10 +204,14 @@ the bench, DR1 and DR19 pass in ``test=ring_reset``, DR15 and DR18 in
 ``test=registers``, DR17 in ``test=clk_reset``, DR9 in the model tests and
 DR13 in the floorplan check. The pipeline-depth script passes DR4 with four
 register stages from the ring pins to ``cfg_in_*`` and five back. DR5 has
-run: the partition's drop with the feed points under the top's M7 straps is
-given in ``runs/008``, and the top's drop in ``runs/009`` is over its share.
+run: with the top's M7 straps 5.625 um apart over each partition, the
+partition's drop at those feed points is 0.757% on VDD and 0.863% on VSS
+(``runs/010``), and the top's 1.57% and 1.36% (``runs/011``), within the
+1.0% and 2.0% shares.
 DR7, DR14 and DR16 run in the flat timing and clock tree scripts on the
-routed layouts (``runs/009``). DR8 passes in sign-off's shift timing and the
+routed layouts, and all pass on those of ``runs/011``: skew 74.5 ps and
+insertion 559.8 ps over all registers at SS, every flat session met, and
+the ECO's 550 ps output delay met by 43.2 ps on the base layout. DR8 passes in sign-off's shift timing and the
 scan shift simulation. DR6 belongs to the ECO revision, which has not
 started.
 

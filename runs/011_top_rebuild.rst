@@ -107,3 +107,55 @@ resized or moved::
     [INFO RSZ-0038] Inserted 31 buffers in 85 nets.
     [INFO RSZ-0046] Found 247 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 255 hold buffers.
+
+It added 286 cells (31 slew buffers, 255 hold buffers) and resized or moved
+93; the count of removed cells in its log also counts the filler cells that
+it takes out and puts back, which later runs leave out. Detailed routing of
+the 452 changed nets went from 1,553 markers to 0 in four iterations (about
+60 min at 6 threads, 11 GB), and no antenna violation was left.
+
+The stage's make target stopped after the database was written: the
+script's counting of filler cells was edited while it ran, and the
+interpreter, which reads the script as it goes, then met a fragment of the
+edited file after its last command. The final stages (``do-finish``,
+``do-gds``) were run by hand on the database it had written. The run used
+``flow/lib/eco.tcl`` of commit ``c5030e0`` without that counting change.
+
+Sign-off after the ECO stage
+----------------------------
+
+``build/signoff/top_eco`` ran every check that the layout or the final
+netlist decides. ``slack`` passes at every corner and mode (setup +51.0 ps
+at SS, hold +1.6 ps at FF, shift hold +21.6 ps at SS and +8.6 ps at TT), as
+do ``clocks`` (worst clock-pin slew 50.6 ps at TT, the top's own skew 59.7
+ps), ``ir``, ``routing``, ``lvs``, ``gatesim``, ``rtl``, ``equiv`` and
+``levels``. ``goals`` stopped there only because that run left out the
+bench, whose throughput figure it judges; it passed in
+``build/signoff/top_main`` on the same RTL (7.995 samples per cycle). The
+functional checks (``lock``, ``design``, ``bench``, ``coverage``,
+``mutants``) passed in ``build/signoff/top_main``, on the same RTL.
+
+``electrical`` is still open, with 24 pins over the slew limit at SS (62
+before the stage), the worst 335.5 ps, and 9 at TT and 10 at FF, the worst
+349.9 ps at FF on ``u_in_edge_1/_536_/A2``. That pin is one of 24 gate
+inputs across the input lanes tied by one TIELOx1 in ``u_frame_seq``
+(``net14``), which the flow's tie repair did not split; the rest are a few
+gate outputs such as ``u_frame_seq/_2118_/Y``, which repair had judged with
+its own estimate of the routed wires. The next ECO round is to split tie
+nets by load and to repair with more slew margin.
+
+``drc`` on the final GDS started in ``build/signoff/top_drc`` and had not
+finished when these records were written: the deck takes about 2.3 minutes
+a window on one core, and the top draws 452 windows. The run of
+``runs/009`` passed on the same partitions with the earlier M8 and M9
+straps; the new straps and the ECO's wiring have not been through the deck.
+
+The project's own checks on the final layouts (``build/flat_timing``):
+
+- flat timing passes in all six sessions: func setup +26.0 ps at SS, hold
+  +1.6 ps at FF; shift hold +34.3 ps at SS and +10.2 ps at FF, and +1.6 ps
+  at FF with ``scan_en`` free. Before the ECO stage it failed on the same
+  scan hold paths as sign-off (-4.8 ps in func at FF, -16.3 ps in shift).
+  Ten SI pins fed only by scan inputs are counted apart in func.
+- skew and insertion over all registers: 74.5 ps and 559.8 ps at SS, 68.5
+  ps and 389.3 ps at FF (limits 100 ps and 595 ps).

@@ -150,3 +150,33 @@ without macros. DRC is the router's marker count.
      - 0
      - 3,411
      - ``009_top_signoff.rst``
+   * - 010 D
+     - rmc_bank
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +32.6
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 5,530
+     - ``010_rebuild_bank.rst``
+   * - 011
+     - rmc_top
+     - GDS, sign-off before the ECO stage
+     - +52.4
+     - 0
+     - -4.8
+     - 0
+     - 0
+     - 3,425
+     - ``011_top_rebuild.rst``
+   * - 011 ECO
+     - rmc_top
+     - ECO stage, GDS, sign-off
+     - +51.0
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 3,446
+     - ``011_top_rebuild.rst``
