@@ -159,3 +159,25 @@ The project's own checks on the final layouts (``build/flat_timing``):
   Ten SI pins fed only by scan inputs are counted apart in func.
 - skew and insertion over all registers: 74.5 ps and 559.8 ps at SS, 68.5
   ps and 389.3 ps at FF (limits 100 ps and 595 ps).
+- the output-bus revision's 550 ps output delay on ``m_axis_*`` is met by 43.2 ps; scan
+  shift passes through all ten chains; the SLVT share is 0.6% at the top
+  and 22.5% for the unit; idle power between frames is 1.13% of full load
+  at TT.
+
+=====================  ==============  ==============
+figure                 before the ECO  after it
+=====================  ==============  ==============
+cells                  24,513          24,797
+cell area              3,425 um2       3,446 um2
+setup at SS            +52.4 ps        +51.0 ps
+hold at FF             -4.8 ps         +1.6 ps
+hold in shift at TT    -15.6 ps        +8.6 ps
+slew pins over at SS   62              24
+clock pins over slew   5               none
+IR drop VDD, VSS       1.566%, 1.360%  1.566%, 1.360%
+power                  718.2 mW        718.2 mW
+router markers         0               0
+=====================  ==============  ==============
+
+These figures rest on the SRAMs' typical-only timing views through the
+partition's views, so they are estimates, and so is the power.

@@ -23,7 +23,11 @@ The design is **not signed off**. The RTL is frozen at commit `03a49f3`
 - `rmc_bank` **signs off**: `signoff run signoff/rmc_bank.toml` ends in
   SIGNOFF PASS on its run D (`runs/010`, the flow of commit `7e05bce`).
 - `rmc_top` was rebuilt on that partition and closed by an ECO stage on its
-  routed layout (`runs/011`). After that stage its sign-off passes every check but `electrical`, with 24 pins over the slew limit, and `drc`, whose run on the final GDS had not finished when this was written (the deck was last passed by the top of `runs/009`, before the new M8 and M9 straps and the ECO's wiring).
+  routed layout (`runs/011`). After that stage its sign-off passes every
+  check but `electrical`, with 24 pins over the slew limit, and `drc`, whose
+  run on the final GDS had not finished when this was written. The deck was
+  last passed by the top of `runs/009`, before the new M8 and M9 straps and
+  the ECO stage's wiring.
 
 What each level still misses is listed in `signoff/pending` with its figure
 and cause, and summarized under "Open items" below.
@@ -59,7 +63,7 @@ power, in which each SRAM counts at its stated 6 or 1 mW.
 | scan shift through every chain | every bit | every bit of all 10 top chains (after the ECO stage) and all 4 partition chains | `make check-scan-bank`, `check-scan-top` |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make check-xreset` |
 | static IR drop | 1.0% partition, 2.0% top | rmc_bank 0.757% VDD, 0.863% VSS; rmc_top 1.566% VDD, 1.360% VSS | sign-off `ir`, `runs/010`, `runs/011` |
-| idle power between frames | at most 15% of full load | @IDLE@ | `make check-idle-power` |
+| idle power between frames | at most 15% of full load | 1.13% at TT (after the ECO stage) | `make check-idle-power` |
 | routing, DRC, LVS | clean | no router marker at either level; routing and LVS pass at both; DRC passes on rmc_bank (49 of 242 windows) and has not finished on the final rmc_top | sign-off `routing`, `drc`, `lvs` |
 
 ## Open items
