@@ -55,6 +55,7 @@ $(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb \
 	$(BANK_ORFS) do-cts
 
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/4_cts.odb flow/rmc_bank/grt_pre.tcl
+	rm -f $(BANK_RESULTS)/5_route_pre_eco.odb $(BANK_RESULTS)/6_final_pre_eco.spef
 	$(BANK_ORFS) do-route
 
 $(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
@@ -144,6 +145,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/rmc_top/cts_pre.tcl fl
 	$(TOP_ORFS) do-cts
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	rm -f $(TOP_RESULTS)/5_route_pre_eco.odb $(TOP_RESULTS)/6_final_pre_eco.spef
 	$(TOP_ORFS) do-route
 
 # The top's GDS takes in the partition's
@@ -153,7 +155,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(BANK_RESULTS)/6_final.o
 
 # ECO stage on the routed database (flow/lib/eco.tcl), and the final stages
 # again. It always starts from the layout before the first ECO and that
-# layout's extracted parasitics, which the first run keeps aside.
+# layout's extracted parasitics, which the first run keeps aside; a new
+# routing run drops those copies.
 # Setup repair in the ECO aims only a little past zero, so that it touches
 # few paths that already meet.
 ECO_SETUP_MARGIN ?= 10
