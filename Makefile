@@ -160,13 +160,16 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(BANK_RESULTS)/6_final.o
 # Setup repair in the ECO aims only a little past zero, so that it touches
 # few paths that already meet.
 ECO_SETUP_MARGIN ?= 10
+# Slew repair in the ECO aims 20% inside the limit: the extracted wires of a
+# rerouted net come out longer than its placement estimate (runs/011, runs/012).
+ECO_SLEW_MARGIN ?= 20
 # $(call eco_stage,ORFS command,results folder)
 define eco_stage
 	test -f $(2)/5_route_pre_eco.odb || cp $(2)/5_route.odb $(2)/5_route_pre_eco.odb
 	test -f $(2)/6_final_pre_eco.spef || cp $(2)/6_final.spef $(2)/6_final_pre_eco.spef
 	$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl ODB_FILE=$(2)/5_route_pre_eco.odb \
 		ECO_SPEF=$(2)/6_final_pre_eco.spef ECO_OUT=$(2)/5_route.odb RUN_LOG_NAME_STEM=eco \
-		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	$(1) do-finish
 	$(1) do-gds
 endef

@@ -29,12 +29,30 @@ step() {
   count "$name" $?
 }
 
+# One functional sign-off run. The sign-off command writes each mutant
+# bench's start script while other threads of its own start programs, and
+# now and then a bench cannot start ("Text file busy", the kernel's ETXTBSY,
+# seen once in function-bank). That is a race inside the command, not a
+# finding on the design: such a run is run once more, from an empty folder,
+# and the log says so. Any other failure, or the same error twice, fails.
+function_check() {
+  local name=$1
+  local log=build/ci/$name.log
+  make "function-${name#function_}" SIGNOFF_JOBS=6 > "$log" 2>&1
+  local status=$?
+  if [ "$status" -ne 0 ] && grep -q 'Text file busy' "$log"; then
+    mv "$log" "build/ci/$name.first.log"
+    echo "CI: $name could not start a bench (Text file busy, a race inside the sign-off command); run again" > "$log"
+    make "function-${name#function_}" SIGNOFF_JOBS=6 >> "$log" 2>&1
+    status=$?
+  fi
+  echo "$status" > "build/ci/$name.status"
+}
+
 # The bench checks use their own cores while the flow runs beside them.
 function_checks() {
-  make function-top SIGNOFF_JOBS=6 > build/ci/function_top.log 2>&1
-  echo $? > build/ci/function_top.status
-  make function-bank SIGNOFF_JOBS=6 > build/ci/function_bank.log 2>&1
-  echo $? > build/ci/function_bank.status
+  function_check function_top
+  function_check function_bank
 }
 rm -f build/ci/function_*.status
 function_checks &

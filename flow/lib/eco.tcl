@@ -22,6 +22,12 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 if {![file exists $::env(ECO_SPEF)]} {
   utl::error FLW 950 "No extracted parasitics at $::env(ECO_SPEF)."
 }
+# Placement estimates first, then the extracted parasitics over them: every
+# net keeps its extracted values until the repair changes it, and a changed
+# net is estimated from its placement. With the extracted parasitics alone,
+# the repair estimated changed nets without wires (EST-0027), and on the top
+# it left 24 pins over the slew limit that it took for repaired (runs/011).
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -154,6 +160,48 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_REACH]} {
 }
 eco_clock_outliers $reach
 
+# Tie cells. The floorplan splits tie nets before it removes synthesis
+# buffers, so a tie that drove one buffer ends up driving that buffer's
+# loads: on the top three tie-low cells in u_frame_seq drove 24 inputs each
+# across the eight input lanes, up to 350 ps of slew at FF (runs/011). Each
+# load of a tie that drives more than one gets a tie cell of its own beside
+# it; ties with one load are held as they are.
+proc eco_split_ties {} {
+  set block [ord::get_db_block]
+  set held {}
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      }
+    }
+    if {$loads > 1} {
+      utl::info FLW 957 "[$inst getName] drives $loads loads; each gets a tie cell of its own."
+      incr split
+    } elseif {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  if {$split > 0} {
+    foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+      set cell [lindex $::env($variable) 0]
+      set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+      repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/[lindex $::env($variable) 1]
+    }
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  utl::info FLW 958 "$split tie cells split by load."
+}
+
 # Cells as they stand, to find what the repair touched
 set before {}
 foreach inst [$block getInsts] {
@@ -164,6 +212,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+eco_split_ties
 
 repair_design_helper
 repair_timing_helper

@@ -116,5 +116,12 @@ what it does not measure.
 | `python3 -m unittest discover -s tests` | the reference model's tests |
 | `python3 model/make_cases.py` | regenerates the model vectors in `tests/cases/` |
 
+The functional sign-off runs in `make ci` are run once more when the first
+run ends on "Text file busy": the sign-off command writes each mutant bench's
+start script while its other threads start programs, and the kernel then now
+and then refuses to start that script (seen once, in the partition's
+`mutants`). The second run starts from an empty folder and must pass on its
+own; the first run's log is kept as `build/ci/function_*.first.log`.
+
 `build/` is where every run writes. It is best made a link to a cache folder
 outside the checkout.
