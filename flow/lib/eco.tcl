@@ -22,23 +22,12 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 if {![file exists $::env(ECO_SPEF)]} {
   utl::error FLW 950 "No extracted parasitics at $::env(ECO_SPEF)."
 }
-# Placement estimates first, then the extracted parasitics over them: every
-# net keeps its extracted values until the repair changes it, and a changed
-# net is estimated from its placement. With the extracted parasitics alone,
-# the repair estimated changed nets without wires (EST-0027), and on the top
-# it left 24 pins over the slew limit that it took for repaired (runs/011).
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 
 proc eco_slacks {label} {
   puts [format "%s: setup %.1f ps, hold %.1f ps" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-eco_slacks "before the ECO"
-
 set block [ord::get_db_block]
 
 # Clock outliers. A register placed far from the leaf that clocks it gets a
@@ -214,6 +203,22 @@ remove_fillers
 global_route -start_incremental
 
 eco_split_ties
+
+# Placement estimates first, then the extracted parasitics over them: every
+# net keeps its extracted values until the repair changes it, and a changed
+# net is estimated from its placement. With the extracted parasitics alone,
+# the repair estimated changed nets without wires (EST-0027), and on the top
+# it left 24 pins over the slew limit that it took for repaired (runs/011).
+# Both come after the moves above, which the estimator would otherwise hold
+# as pending changes and refuse to repair on (EST-0104, runs/012). A new tie
+# net, absent from the extracted file, keeps its placement estimate; a clock
+# leaf that gained or lost a register keeps its extracted wire.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+eco_slacks "before the repair"
 
 repair_design_helper
 repair_timing_helper
