@@ -171,15 +171,32 @@ define eco_stage
 		ECO_SPEF=$(2)/6_final_pre_eco.spef ECO_OUT=$(2)/5_route.odb RUN_LOG_NAME_STEM=eco \
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	$(1) do-finish
+	$(call eco_swap,$(1),$(2))
+endef
+
+# The stage's last step (flow/lib/eco_swap.tcl): drivers of pins still near
+# or over the slew limit in the extracted layout take the SLVT flavour of
+# their cell, which changes no wire; then the final stages again.
+# $(call eco_swap,ORFS command,results folder)
+define eco_swap
+	$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco_swap.tcl ODB_FILE=$(2)/5_route.odb \
+		ECO_SPEF=$(2)/6_final.spef ECO_OUT=$(2)/5_route.odb RUN_LOG_NAME_STEM=eco_swap
+	$(1) do-finish
 	$(1) do-gds
 endef
 
-.PHONY: eco-bank eco-top
+.PHONY: eco-bank eco-top eco-swap-bank eco-swap-top
 eco-bank:
 	$(call eco_stage,$(BANK_ORFS),$(BANK_RESULTS))
 
 eco-top:
 	$(call eco_stage,$(TOP_ORFS),$(TOP_RESULTS))
+
+eco-swap-bank:
+	$(call eco_swap,$(BANK_ORFS),$(BANK_RESULTS))
+
+eco-swap-top:
+	$(call eco_swap,$(TOP_ORFS),$(TOP_RESULTS))
 
 .PHONY: check-floorplan-top report-top image-top
 check-floorplan-top:
@@ -238,9 +255,9 @@ signoff:
 
 # The project's own checks of targets that sign-off does not measure
 OWN_CHECKS = check-xreset check-depth check-vt-bank check-vt-top check-scan-bank check-scan-top \
-	check-flat-timing check-clock-tree check-eco-budget check-idle-power
+	check-flat-timing check-clock-tree check-eco-budget check-flat-slew check-idle-power
 OWN_SELFTESTS = selftest-xreset selftest-depth selftest-vt-share selftest-scan-shift selftest-flat-timing selftest-flat-si selftest-clock-tree selftest-eco-budget \
-	selftest-idle-power
+	selftest-flat-slew selftest-idle-power
 
 .PHONY: own-checks
 own-checks:

@@ -65,8 +65,8 @@ selftest-scan-shift:
 # Flat timing of rmc_top with its eight partitions, the clock tree over all
 # registers and the ECO's output budget. Each session is one corner and mode.
 
-.PHONY: check-flat-timing check-clock-tree check-eco-budget
-.PHONY: selftest-flat-timing selftest-flat-si selftest-clock-tree selftest-eco-budget
+.PHONY: check-flat-timing check-clock-tree check-eco-budget check-flat-slew
+.PHONY: selftest-flat-timing selftest-flat-si selftest-clock-tree selftest-eco-budget selftest-flat-slew
 
 FLAT_OUT = $(BUILD)/flat_timing
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
@@ -118,6 +118,10 @@ check-clock-tree:
 check-eco-budget:
 	$(call flat_sessions,eco-budget,slow:func:held)
 
+# Slew over the flat design, partitions' cells included, at both corners
+check-flat-slew:
+	$(call flat_sessions,flat-slew,slow:func:held fast:func:held)
+
 # Bad inputs
 # A stand-in top of eight two-flop partitions, with a slow net in the
 # partition, a slow clock branch to u_bank_3 or slow m_axis_* nets.
@@ -161,6 +165,10 @@ selftest-flat-si:
 		echo "FAIL selftest-flat-si: check-flat-timing did not fail on u_in_0/SI, see $(FLAT_OUT)/selftest/si.log"; exit 1; \
 	fi; \
 	echo "PASS selftest-flat-si"
+
+# The case's 3 kOhm and 0.3 pF net inside each partition
+selftest-flat-slew:
+	$(call flat_selftest,flat-slew,$(FLAT_CASE)/top.spef,FAIL flat-slew: slow/func: [0-9]+ pins over the slew limit \([0-9]+ inside the partitions\) up to [0-9.]+ ps(; fast/func: .*)?)
 
 selftest-clock-tree:
 	$(call flat_selftest,clock-tree,tests/cases/clock-tree/top.spef,FAIL clock-tree: slow/func: skew [0-9.]+ ps over 100 ps(; fast/func: skew [0-9.]+ ps over 100 ps)?)

@@ -1,5 +1,5 @@
 # Flat timing of rmc_top with its partitions from their netlist, one corner and mode a session, in sta:
-# CHECK (flat-timing, clock-tree or eco-budget), CORNER, MODE, TOP_NETLIST, BANK_NETLIST, TOP_SPEF, BANK_SPEF, SDC and REPORTS
+# CHECK (flat-timing, clock-tree, eco-budget or flat-slew), CORNER, MODE, TOP_NETLIST, BANK_NETLIST, TOP_SPEF, BANK_SPEF, SDC and REPORTS
 
 set check $::env(CHECK)
 set corner $::env(CORNER)
@@ -286,6 +286,8 @@ proc run {} {
 
   if {$check eq "clock-tree"} {
     check_clock_tree $flops $macros $unclocked
+  } elseif {$check eq "flat-slew"} {
+    check_slew
   } elseif {$check eq "eco-budget"} {
     set path_end [worst_path -path_delay max -to $outputs]
     if {$path_end eq ""} {
@@ -394,6 +396,48 @@ proc check_timing {unclocked scan_unclocked} {
   }
   if {$mode eq "func" && [llength $open_inputs]} {
     fail "[llength $open_inputs] register D or SI pins unconstrained, first [lindex $open_inputs 0]"
+  }
+}
+
+# Slew against the cells' own Liberty limits over the flat design. At the
+# top a partition is a timing view whose input pins carry no limit, so the
+# slew that a top net brings to the first gates inside a partition is judged
+# only here.
+proc check_slew {} {
+  global report_stem figures
+  set row {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+(\s+\(VIOLATED\))?$}
+  # The worst pin, which shows that slews were found at all
+  sta::redirect_string_begin
+  report_check_types -max_slew -digits 1
+  set text [sta::redirect_string_end]
+  set worst_pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp $row [string trim $line] -> worst_pin worst]} {
+      break
+    }
+  }
+  if {$worst_pin eq ""} {
+    fail "no slew limit report"
+    return
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set channel [open $report_stem.slew w]
+  puts -nonewline $channel $text
+  close $channel
+  set over {}
+  foreach line [split $text "\n"] {
+    if {[regexp $row [string trim $line] -> pin slew violated] && $violated ne ""} {
+      dict set over $pin $slew
+    }
+  }
+  set inside [llength [lsearch -all -regexp [dict keys $over] {^u_bank_[0-7]/}]]
+  puts "  worst slew $worst ps at $worst_pin; pins over their limit: [dict size $over],\
+    $inside of them inside the partitions; list in $report_stem.slew"
+  lappend figures "worst slew $worst ps"
+  if {[dict size $over]} {
+    fail "[dict size $over] pins over the slew limit ($inside inside the partitions) up to [lindex [lsort -real [dict values $over]] end] ps"
   }
 }
 
