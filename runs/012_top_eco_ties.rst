@@ -51,3 +51,73 @@ The clock-outlier moves and the tie split had changed nets after the
 estimate, and the estimator refuses to start an incremental repair with
 changes pending. The moves and the split now come first, and the estimate
 and the extracted parasitics are read after them.
+
+The ECO round
+-------------
+
+``make eco-top NUM_CORES=8`` with the committed stage, from the same
+``5_route_pre_eco.odb`` as ``runs/011``::
+
+    [INFO FLW-0956] 6 registers moved to a nearer clock leaf.
+    [INFO RSZ-0042] Inserted 72 tie TIELOx1_ASAP7_75t_L instances.
+    [INFO FLW-0958] 3 tie cells split by load.
+    before the repair: setup 39.1 ps, hold -18.6 ps
+    [INFO RSZ-0034] Found 138 slew violations.
+    [INFO RSZ-0039] Resized 79 instances.
+    [INFO RSZ-0038] Inserted 75 buffers in 68 nets.
+    [INFO RSZ-0032] Inserted 259 hold buffers.
+    [INFO FLW-0951] ECO: 406 cells added, 192 resized or moved, 3 removed; 694 nets lost their wires.
+
+Detailed routing of the 694 nets went from 3,760 markers to 0 in four
+iterations (54 min at 8 threads, 12.3 GB at its peak), with no antenna
+violation. The slew repair now found 138 pins against 94 before, since it
+aimed 20% inside the limit.
+
+The final stages' extraction then still showed one pin over the limit at
+SS, ``u_frame_seq/_2151_/Y`` at 326.3 ps: an INVx6 in RVT that drives
+``frame_phase_rate[6]`` to a partition. The stage now ends with a second
+step, ``flow/lib/eco_swap.tcl`` (``make eco-swap-top``), on the extracted
+layout: every driver of a pin over 95% of the 320 ps limit takes the SLVT
+flavour of its own cell. The flavours of an ASAP7 cell differ only in the
+threshold-voltage layer (the LEF macros of ``INVx6_ASAP7_75t_R`` and
+``_SL`` differ in that layer alone), so no cell moves and no wire changes;
+the final stages then run again::
+
+    before the swap: setup 38.3 ps, hold 8.1 ps
+    [INFO FLW-0967] u_bank_3/frame_phase_rate[6] (456.0 ps): u_frame_seq/_2151_ from INVx6_ASAP7_75t_R to INVx6_ASAP7_75t_SL
+    [INFO FLW-0968] 115 drivers took the SLVT flavour of their cell.
+    [INFO FLW-0969] 252 pins still over 304.0 ps.
+    after the swap: setup 38.3 ps, hold 8.1 ps
+
+The limit in that step is set on the whole design, so it also covers the
+partitions' input pins, whose timing views carry no limit of their own. All
+115 swaps were made for such pins, ``u_frame_seq/_2151_`` among them, and
+252 pins stayed over 304 ps, nearly all of them partition inputs that a
+faster driver alone does not bring down (the worst ``u_bank_7/scan_in[0]``
+at 738.5 ps). ``make eco-top`` runs both steps; this round ran the first,
+the final stages, then ``make eco-swap-top``, which is the same sequence.
+
+Slew into the partitions
+------------------------
+
+That step showed what sign-off does not judge: a partition's Liberty view,
+written by ``write_timing_model``, puts no ``max_transition`` on its input
+pins, so neither the top's repair nor sign-off's ``electrical`` holds the
+slew of a top net at a partition's pin. A new own check,
+``make check-flat-slew`` (``scripts/flat_timing.tcl``), judges every pin of
+the flat design, the partitions' cells included, against its Liberty limit.
+It fails on the final layouts::
+
+    FAIL flat-slew: slow/func: 136 pins over the slew limit (136 inside the partitions) up to 738.6 ps; fast/func: 42 pins over the slew limit (42 inside the partitions) up to 728.7 ps
+
+Every pin over the limit is the input of a partition's hold buffer right
+behind one of its input pins (``u_bank_7/hold9458/A`` behind ``scan_in[0]``
+at 738.6 ps, the others behind ``cfg_in_*`` and the ``frame_*``
+broadcasts). The partition was signed off with its inputs driven by a
+BUFx4 (its SDC), so these slews lie outside what its own run judged. The
+fix is in the partition's views: their input pins are to carry the kit's
+320 ps limit, so that the top's repair buffers those nets from the clock
+tree stage on, and the top is then rebuilt from that stage. That rebuild
+has not run; the miss stays open. ``make selftest-flat-slew`` shows the
+check failing on the flat-timing bad case (16 pins inside the partitions,
+up to 3,905.4 ps at SS).
