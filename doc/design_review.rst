@@ -206,12 +206,12 @@ DR13 in the floorplan check. The pipeline-depth script passes DR4 with four
 register stages from the ring pins to ``cfg_in_*`` and five back. DR5 has
 run: with the top's M7 straps 5.625 um apart over each partition, the
 partition's drop at those feed points is 0.757% on VDD and 0.863% on VSS
-(``runs/010``), and the top's 1.57% and 1.36% (``runs/011``), within the
-1.0% and 2.0% shares.
+(``runs/010``), and the top's 1.57% and 1.36% (``runs/011``, unchanged in
+``runs/012``), within the 1.0% and 2.0% shares.
 DR7, DR14 and DR16 run in the flat timing and clock tree scripts on the
-routed layouts, and all pass on those of ``runs/011``: skew 74.5 ps and
-insertion 559.8 ps over all registers at SS, every flat session met, and
-the ECO's 550 ps output delay met by 43.2 ps on the base layout. DR8 passes in sign-off's shift timing and the
+routed layouts, and all pass on the final ones of ``runs/012``: skew 71.6
+ps and insertion 559.9 ps over all registers at SS, every flat session met,
+and the ECO's 550 ps output delay met by 40.8 ps on the base layout. DR8 passes in sign-off's shift timing and the
 scan shift simulation. DR6 belongs to the ECO revision, which has not
 started.
 

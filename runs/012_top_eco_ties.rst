@@ -121,3 +121,65 @@ tree stage on, and the top is then rebuilt from that stage. That rebuild
 has not run; the miss stays open. ``make selftest-flat-slew`` shows the
 check failing on the flat-timing bad case (16 pins inside the partitions,
 up to 3,905.4 ps at SS).
+
+Sign-off of the final top
+-------------------------
+
+One full run, ``signoff run signoff/rmc_top.toml -j 11 --record`` on the
+final layout (``build/signoff/rmc_top``), every check included::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  drc          3 of 3 items passed, 4714 s
+            note: the deck ran on 452 of the die's 2256 windows; --seed draws others
+    SIGNOFF PASS rmc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A first full run had been started with the ``electrical`` row of
+``runs/011`` still in ``signoff/pending``; sign-off failed that row because
+nothing failed under it any more (``nothing fails under the pending row
+rmc_top:electrical:slew/*: remove the row``). The row was removed and the
+run started again from an empty folder. An earlier run on the layout
+between the ECO and the swap showed the single slew pin
+(``u_frame_seq/_2151_/Y 0.3263 ns``) and was stopped once the swap step
+was written.
+
+Figures: setup +51.2 ps at SS (``s_axis_tvalid[7]`` to an input slice
+register), hold +1.3 ps at FF, +8.4 ps at TT and +21.8 ps at SS, the same
+in shift; worst slew 291.0 ps at SS; clock-pin slew 50.6 ps at TT; IR drop
+1.566% on VDD and 1.360% on VSS; no DRC marker outside the rules that stock
+blocks break too; routing, LVS, gatesim, equivalence, coverage (99.1% of
+lines, 98.6% of branches), mutants (27 of 30 and 20 of 20) and the bench
+(7.995 samples per cycle) pass.
+
+The project's own checks on the final layouts (``make own-checks``):
+
+- flat timing passes in all six sessions: setup +28.4 ps at SS, hold +1.3
+  ps at FF in func; shift hold +34.2 ps at SS and +10.2 ps at FF, and +1.3
+  ps at FF with ``scan_en`` free.
+- skew and insertion over all registers: 71.6 ps and 559.9 ps at SS, 69.5
+  ps and 389.3 ps at FF.
+- the 550 ps output delay on ``m_axis_*`` is met by 40.8 ps.
+- scan shift passes through all ten top chains and the four partition
+  chains; the four-state reset check and the pipeline depths pass.
+- SLVT share: 1.1% at the top (281 of 24,914 cells), 24.0% in the
+  partition, 22.5% for the unit.
+- idle power between frames: 1.13% of full load at TT.
+- flat slew fails, as above: 136 pins at SS and 42 at FF.
+
+=====================  ==============  ==================
+figure                 runs/011 ECO    this round
+=====================  ==============  ==================
+cells                  24,797          24,914
+cell area              3,446 um2       3,459 um2
+setup at SS            +51.0 ps        +51.2 ps
+hold at FF             +1.6 ps         +1.3 ps
+slew pins over at SS   24              0
+flat slew pins at SS   not measured    136
+IR drop VDD, VSS       1.566%, 1.360%  1.566%, 1.360%
+power                  718.2 mW        718.2 mW
+router markers         0               0
+DRC                    not finished    pass, 452 windows
+=====================  ==============  ==================
+
+These figures rest on the SRAMs' typical-only timing views through the
+partition's views, so they are estimates, and so is the power.

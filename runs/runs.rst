@@ -180,3 +180,13 @@ without macros. DRC is the router's marker count.
      - 0
      - 3,446
      - ``011_top_rebuild.rst``
+   * - 012
+     - rmc_top
+     - second ECO round, Vt swap, GDS, full sign-off (SIGNOFF PASS)
+     - +51.2
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 3,459
+     - ``012_top_eco_ties.rst``
