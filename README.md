@@ -17,8 +17,9 @@ each). Run records are in `runs/`, with `runs/runs.rst` as their index.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `03a49f3`
-(`doc/plan.rst`, "RTL freeze").
+Both levels end in **SIGNOFF PASS**, but the design is **not ready for
+hand-off**: one of the project's own checks fails (below). The RTL is frozen
+at commit `03a49f3` (`doc/plan.rst`, "RTL freeze").
 
 - `rmc_bank` **signs off**: `signoff run signoff/rmc_bank.toml` ends in
   SIGNOFF PASS on its run D (`runs/010`, the flow of commit `7e05bce`).
@@ -33,7 +34,7 @@ The design is **not signed off**. The RTL is frozen at commit `03a49f3`
   behind partition inputs that long top nets drive. The partitions' timing
   views carry no slew limit on their inputs, so neither the top's repair
   nor sign-off holds those nets (`runs/012`). Until that is closed the
-  design is not signed off.
+  design is not ready for hand-off.
 
 `signoff/pending` holds no row: sign-off finds no miss at either level.
 What is still open is summarized under "Open items" below.
