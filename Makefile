@@ -87,6 +87,9 @@ image-bank:
 BANK_ABSTRACT = $(BANK_WORK)/views
 BANK_ABSTRACT_SOURCE ?= 3_place
 BANK_VIEWS = rmc_bank.lef rmc_bank_slow.lib rmc_bank_typical.lib rmc_bank_fast.lib
+# Slew limit in ps for the views' input pins (flow/rmc_bank/abstract.tcl);
+# empty leaves the views as write_timing_model writes them
+BANK_VIEW_INPUT_SLEW ?=
 
 .PHONY: abstract-bank
 abstract-bank: $(BANK_WORK)/views.stamp
@@ -98,6 +101,7 @@ $(BANK_WORK)/views.stamp: $(BANK_RESULTS)/$(BANK_ABSTRACT_SOURCE).odb \
 	for corner in slow typical fast; do \
 		$(BANK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rmc_bank/abstract.tcl \
 			ODB_FILE=$< ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(BANK_WORK)/views.new \
+			RMC_VIEW_INPUT_SLEW=$(BANK_VIEW_INPUT_SLEW) \
 			RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 	for view in $(BANK_VIEWS); do \
