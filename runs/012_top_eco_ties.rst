@@ -183,3 +183,34 @@ DRC                    not finished    pass, 452 windows
 
 These figures rest on the SRAMs' typical-only timing views through the
 partition's views, so they are estimates, and so is the power.
+
+Trial: partition views with an input slew limit
+-----------------------------------------------
+
+``flow/rmc_bank/abstract.tcl`` can now give every input pin of the
+partition's views a ``max_transition`` (``BANK_VIEW_INPUT_SLEW``, in ps;
+empty by default, which leaves the views as written, so the layouts above
+rebuild unchanged; ``make abstract-bank`` left the three views byte for byte
+as they were). Views with 320 ps (``FLW-0972 195 input pins and buses ...
+limited to 320 ps of slew`` at each corner) were written to
+``build/trial/views``, and the top's global-route stage (``do-5_1_grt``,
+8 threads) ran on them from a copy of the clock-tree database of
+``runs/011``. The clock tree stage itself was not run again: it repairs
+timing only, and the views differ in the limit alone. Against the stage of
+``runs/011``:
+
+====================================  ============  ============
+global route stage                    runs/011      with limits
+====================================  ============  ============
+slew violations that repair found     92            129
+buffers inserted by that repair       33 in 91 nets 279 in 128 nets
+setup WNS after repair                +50.24 ps     +50.24 ps
+hold buffers                          70            71
+overflow                              none          none
+====================================  ============  ============
+
+Repair left no slew violation by its global-route estimate, and the 246
+extra buffers cost no overflow and no setup slack. Detailed routing, the
+ECO stage and sign-off have not run on it: the next step is the top rebuilt
+from its clock tree stage with ``BANK_VIEW_INPUT_SLEW = 320``, then
+``make check-flat-slew`` on the result.

@@ -84,9 +84,12 @@ power, in which each SRAM counts at its stated 6 or 1 mW.
   `frame_*` broadcasts). The partition's views, written by
   `write_timing_model`, carry no slew limit on their inputs, so neither the
   top's repair nor sign-off's `electrical` holds those nets, and the
-  partition's own run assumed a BUFx4 on each input. Next step: give the
-  views' input pins the kit's 320 ps limit and rebuild the top from its
-  clock tree stage (`runs/012`).
+  partition's own run assumed a BUFx4 on each input. The views can now
+  carry the kit's 320 ps limit on their inputs (`BANK_VIEW_INPUT_SLEW`,
+  off by default). In a trial of the top's global-route stage on such
+  views, repair put 279 buffers on 128 nets with no overflow and no loss of
+  setup slack (`runs/012`). Next step: set that limit and rebuild the top
+  from its clock tree stage.
 - Hold margins are thin: +1.3 ps at FF at the top and flat, +4.4 ps in the
   partition alone.
 - `make eco-top` as committed runs the ECO, the final stages, the Vt swap
