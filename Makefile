@@ -65,15 +65,22 @@ $(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
 # Checks and reports read a stage's database as it stands and never rebuild it
 STAGE ?= 3_place
 
-.PHONY: check-floorplan-bank report-bank image-bank
+.PHONY: check-floorplan-bank report-bank image-bank report-input-slew-bank
 check-floorplan-bank:
-	LEVEL=rmc_bank DESIGN=$(BANK_RESULTS)/3_place.odb CONFIG=flow/rmc_bank/config.mk \
+	LEVEL=rmc_bank DESIGN=$(BANK_RESULTS)/$(STAGE).odb CONFIG=flow/rmc_bank/config.mk \
 	SYNTH_STAT=$(BANK_WORK)/reports/asap7/rmc_bank/base/synth_stat.txt \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 report-bank:
 	$(BANK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/report_timing.tcl \
 		ODB_FILE=$(BANK_RESULTS)/$(STAGE).odb RUN_LOG_NAME_STEM=report_$(STAGE)
+
+KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# What the wire from each data input to its first cell adds to its slew
+report-input-slew-bank:
+	LIBS="$$(ls $(KIT_LIBS)/asap7sc7p5t_*_SS_nldm_*.lib* $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_64x28.lib)" ODB=$(BANK_RESULTS)/6_final.odb SPEF=$(BANK_RESULTS)/6_final.spef \
+	SLEW=$(BANK_VIEW_INPUT_SLEW) $(OPENROAD) scripts/input_slew_room.tcl
 
 image-bank:
 	ODB=$(BANK_RESULTS)/$(STAGE).odb DUMP=$(BANK_WORK)/$(STAGE).txt $(OPENROAD) scripts/layout_dump.tcl
@@ -87,9 +94,10 @@ image-bank:
 BANK_ABSTRACT = $(BANK_WORK)/views
 BANK_ABSTRACT_SOURCE ?= 3_place
 BANK_VIEWS = rmc_bank.lef rmc_bank_slow.lib rmc_bank_typical.lib rmc_bank_fast.lib
-# Slew limit in ps for the views' input pins (flow/rmc_bank/abstract.tcl);
-# empty leaves the views as write_timing_model writes them
-BANK_VIEW_INPUT_SLEW ?=
+# Slew limit in ps for the views' input pins (flow/rmc_bank/abstract.tcl).
+# The cells behind them have 320 ps, and the wire from the pin adds up to
+# 2.4 ps (make report-input-slew-bank on run D), so 300 ps leaves room.
+BANK_VIEW_INPUT_SLEW ?= 300
 
 .PHONY: abstract-bank
 abstract-bank: $(BANK_WORK)/views.stamp
@@ -164,6 +172,9 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(BANK_RESULTS)/6_final.o
 # Setup repair in the ECO aims only a little past zero, so that it touches
 # few paths that already meet.
 ECO_SETUP_MARGIN ?= 10
+# Hold repair in the ECO aims 15 ps past zero, so that a later metal ECO,
+# which may not touch the clock tree, still has margin (runs/016).
+ECO_HOLD_MARGIN ?= 15
 # Slew repair in the ECO aims 20% inside the limit: the extracted wires of a
 # rerouted net come out longer than its placement estimate (runs/011, runs/012).
 ECO_SLEW_MARGIN ?= 20
@@ -173,7 +184,8 @@ define eco_stage
 	test -f $(2)/6_final_pre_eco.spef || cp $(2)/6_final.spef $(2)/6_final_pre_eco.spef
 	$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl ODB_FILE=$(2)/5_route_pre_eco.odb \
 		ECO_SPEF=$(2)/6_final_pre_eco.spef ECO_OUT=$(2)/5_route.odb RUN_LOG_NAME_STEM=eco \
-		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+		SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	$(1) do-finish
 	$(call eco_swap,$(1),$(2))
 endef
@@ -204,7 +216,7 @@ eco-swap-top:
 
 .PHONY: check-floorplan-top report-top image-top
 check-floorplan-top:
-	LEVEL=rmc_top DESIGN=$(TOP_RESULTS)/3_place.odb CONFIG=flow/rmc_top/config.mk \
+	LEVEL=rmc_top DESIGN=$(TOP_RESULTS)/$(STAGE).odb CONFIG=flow/rmc_top/config.mk \
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 report-top:
@@ -239,26 +251,42 @@ function-bank:
 		--out $(CI_OUT)/function_bank
 
 early-bank:
-	signoff run signoff/rmc_bank.toml -j $(SIGNOFF_JOBS) --early $(BANK_RESULTS)/3_place.odb \
+	signoff run signoff/rmc_bank.toml -j $(SIGNOFF_JOBS) --early $(BANK_RESULTS)/$(STAGE).odb \
 		--out $(CI_OUT)/early_bank
 
+# STAGE=1_synth reads the synthesized netlist, which CI does not place
 early-top:
-	signoff run signoff/rmc_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/3_place.odb \
+	signoff run signoff/rmc_top.toml -j $(SIGNOFF_JOBS) \
+		--early $(TOP_RESULTS)/$(if $(filter 1_synth,$(STAGE)),1_2_yosys.v,$(STAGE).odb) \
 		--out $(CI_OUT)/early_top
 
-# Every level from the checkout to GDS, then the sign-off runs
+# Every level from the checkout to GDS, then the sign-off runs. Thread counts
+# are fixed, since the placer and router give the same layout only at the
+# same count. The partition's sign-off runs beside the top's flow.
+FLOW_THREADS = 8
+BANK_SIGNOFF_JOBS = 6
 .PHONY: signoff
 signoff:
-	$(MAKE) final-bank
-	$(MAKE) abstract-bank BANK_ABSTRACT_SOURCE=6_final
-	$(MAKE) final-top
-	$(MAKE) eco-top
-	signoff run signoff/rmc_bank.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rmc_bank
-	signoff run signoff/rmc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rmc_top
-	$(MAKE) own-checks
+	$(MAKE) final-bank NUM_CORES=$(FLOW_THREADS)
+	$(MAKE) abstract-bank BANK_ABSTRACT_SOURCE=6_final NUM_CORES=$(FLOW_THREADS)
+	mkdir -p $(BUILD)/signoff
+	rm -f $(BUILD)/signoff/rmc_bank.status
+	(signoff run signoff/rmc_bank.toml -j $(BANK_SIGNOFF_JOBS) --out $(BUILD)/signoff/rmc_bank \
+		> $(BUILD)/signoff/rmc_bank.log 2>&1; echo $$? > $(BUILD)/signoff/rmc_bank.status) & \
+	status=0; \
+	$(MAKE) final-top NUM_CORES=$(FLOW_THREADS) && \
+	$(MAKE) eco-top NUM_CORES=$(FLOW_THREADS) || status=1; \
+	wait; \
+	tail -n 40 $(BUILD)/signoff/rmc_bank.log; \
+	test "$$(cat $(BUILD)/signoff/rmc_bank.status 2>/dev/null)" = 0 || status=1; \
+	if [ $$status -eq 0 ]; then \
+		signoff run signoff/rmc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rmc_top || status=1; \
+		$(MAKE) own-checks || status=1; \
+	fi; \
+	exit $$status
 
 # The project's own checks of targets that sign-off does not measure
-OWN_CHECKS = check-xreset check-depth check-vt-bank check-vt-top check-scan-bank check-scan-top \
+OWN_CHECKS = check-floorplan-bank check-floorplan-top check-xreset check-depth check-vt-bank check-vt-top check-scan-bank check-scan-top \
 	check-flat-timing check-clock-tree check-eco-budget check-flat-slew check-idle-power
 OWN_SELFTESTS = selftest-xreset selftest-depth selftest-vt-share selftest-scan-shift selftest-flat-timing selftest-flat-si selftest-clock-tree selftest-eco-budget \
 	selftest-flat-slew selftest-idle-power

@@ -238,21 +238,30 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition's macro area is 8 × 702.2 + 2 × 87.8 = 5,794 um2. Scan, taps,
-the clock tree and repair add about a quarter to the synthesized cell area,
-and utilization is counted on the final layout as cells, taps and macros over
-the core, so the core is sized as
+The partition's macro area is 8 × 702.2 + 2 × 87.8 = 5,794 um2.
+Utilization is counted on the final layout as cells, taps and macros over the
+core, and its target is 54%. Scan, taps, the clock tree and repair grow the
+synthesized cell area by a factor g, so the core is sized as
 
-    core area = (5,794 + 1.25 × synthesized cell area) / 0.54
+    core area = (5,794 + g × synthesized cell area) / 0.54
 
 with a width to height ratio of 1:2. At the planning estimate of 3,400 um2 of
 synthesized cells this was 18,600 um2, about 96 × 193 um. The first synthesis
-at three taps gave 4,802 um2 of cells (39,408 cells), so the core is
+at three taps gave 4,802 um2 of cells (39,408 cells). The first outlines took
+g = 1.25 and gave a core of 104.544 × 209.52 um, but the routed partition
+(run D in ``runs/010``) holds 5,530 um2 of cells and taps, so g is 1.15 and
+that core was only 52% full. The core is now
 
-    (5,794 + 1.25 × 4,802) / 0.54 = 21,844 um2
+    (5,794 + 1.15 × 4,802) / 0.54 = 20,956 um2
 
-which is 104.544 × 209.52 um once snapped to the site and row grid. Two rows
-of margin keep the outer rails inside the die, which is 105.624 × 210.6 um.
+which is 102.384 × 205.2 um (21,009 um2) once snapped up to the 0.432 um
+site and M5 track grid across and the 2.16 um row and M4 track grid up. Two
+rows of margin keep the outer rails inside the die, which is
+103.464 × 206.28 um (21,342 um2, against the 21,450 um2 allowed). Snapping
+moves utilization by at most one step each way, 54 × (0.432 / 102.384 +
+2.16 / 205.2) = 0.8 points, so the floorplan check holds it to 53.2 to 54.8%.
+Before routing it judges the planned figure, and on a routed layout the
+measured one.
 
 The eight 256x64 macros (16.72 × 42 um) stand in two columns flush with the
 west and east core edges. Set A is in the west column, mirrored so that its
@@ -270,13 +279,14 @@ Top
 Two rows of four partitions with a 30 um spine between them, 12 um channels
 between neighbours and 8 um margins give a die of
 
-    width  = 8 + 4 × 105.624 + 3 × 12 + 8 = 474.5 um
+    width  = 8 + 4 × 103.464 + 3 × 12 + 8 = 465.9 um
 
-    height = 8 + 2 × 210.6 + 30 + 8 = 467.2 um
+    height = 8 + 2 × 206.28 + 30 + 8 = 458.6 um
 
-with the partition's real size. Partition origins snap to the 0.192 um track
-grid and the die to the site and row grid, which gives 474.336 × 468.72 um,
-against about 436 × 432 um at the planning estimate. The north row (partitions 0 to 3, west to east) is
+with the partition's real size. Partition origins snap down to the 0.192 um
+track grid and the die up to the 0.432 um grid across and the 2.16 um row
+grid up, which gives 466.128 × 460.08 um (214,456 um2, against the
+216,000 um2 allowed), against about 436 × 432 um at the planning estimate. The north row (partitions 0 to 3, west to east) is
 placed R0 and the south row (4 to 7) MX, so every partition's pins face the
 spine. The top routes to M7, whose tracks are vertical, so the buses run
 along the spine on M6 and the partitions tap them from above and below. The

@@ -78,68 +78,94 @@ proc load_design {} {
   }
 }
 
-# Utilization: cells, taps and macros over the core
-proc check_utilization {target band} {
+# Utilization counts cells, taps and macros over the core on the final
+# layout. A routed layout is judged on what it holds. Before routing, the
+# outline is judged on the plan: macros plus the synthesized cells grown by
+# the factor that the routed partition showed (doc/plan.rst).
+set growth 1.15
+
+proc synthesized_cell_area {} {
+  if {![info exists ::env(SYNTH_STAT)] || $::env(SYNTH_STAT) eq ""} {
+    error "SYNTH_STAT is not set"
+  }
+  if {![file exists $::env(SYNTH_STAT)]} {
+    error "no synthesis report at $::env(SYNTH_STAT)"
+  }
+  set file [open $::env(SYNTH_STAT)]
+  set text [read $file]
+  close $file
+
+  # Totals follow the hierarchy table
+  set text [string range $text [string first "=== design hierarchy ===" $text] end]
+  if {![regexp {Chip area for top module '[^']*': ([0-9.]+)} $text -> total]} {
+    error "no chip area in $::env(SYNTH_STAT)"
+  }
+  set macro_area 0.0
+  foreach name [lsort -unique [lmap macro [macros] { [$macro getMaster] getName }]] {
+    if {![regexp "\\n\\s*\\d+\\s+(\[0-9.eE+\]+)\\s+$name\\s*\\n" $text -> area]} {
+      error "no area of $name in $::env(SYNTH_STAT)"
+    }
+    set macro_area [expr {$macro_area + $area}]
+  }
+  return [expr {$total - $macro_area}]
+}
+
+proc routed {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The band is what snapping the core up to the site and row grid explains:
+# one step across and one step up.
+proc check_utilization {target step_x step_y} {
   set block [ord::get_db_block]
-  set area 0.0
+  set core [$block getCoreArea]
+  set width [um [$core dx]]
+  set height [um [$core dy]]
+  set core_area [expr {$width * $height}]
+  set band [expr {$target * ($step_x / $width + $step_y / $height)}]
+
+  set macro_area 0.0
+  set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
       continue
     }
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] eq "BLOCK"} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
-  set core [$block getCoreArea]
-  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set percent [expr {100.0 * $area / $core_area}]
+  if {[routed]} {
+    set basis "routed cells"
+    set percent [expr {100.0 * ($macro_area + $cell_area) / $core_area}]
+  } else {
+    if {[catch {synthesized_cell_area} cells]} {
+      report utilization 0 $cells
+      return
+    }
+    set basis [format "%.0f um2 of synthesized cells x %g" $cells $::growth]
+    set percent [expr {100.0 * ($macro_area + $::growth * $cells) / $core_area}]
+    puts [format "INFO utilization: placed %.1f%%" [expr {100.0 * ($macro_area + $cell_area) / $core_area}]]
+  }
   report utilization [expr {abs($percent - $target) <= $band}] \
-    [format "%.1f%% of %.0f um2 (target %g%%, allowed %g to %g%%)" $percent $core_area \
-      $target [expr {$target - $band}] [expr {$target + $band}]]
+    [format "%.1f%% of %.0f um2 from %s (target %g%%, allowed %.1f to %.1f%%)" $percent $core_area \
+      $basis $target [expr {$target - $band}] [expr {$target + $band}]]
 }
 
-# Partition core: (macro area + 1.25 x synthesized cell area) / 0.54, at 1:2
-proc check_core_size {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
+proc check_core_aspect {} {
+  set core [[ord::get_db_block] getCoreArea]
   set width [um [$core dx]]
   set height [um [$core dy]]
   set aspect [expr {$height / $width}]
   report "core aspect" [expr {abs($aspect - 2.0) <= 0.02}] [format "%.3f x %.3f um, %.3f to 1" $width $height $aspect]
-
-  if {![info exists ::env(SYNTH_STAT)] || $::env(SYNTH_STAT) eq ""} {
-    return
-  }
-  if {![file exists $::env(SYNTH_STAT)]} {
-    report "core size" 0 "no synthesis report at $::env(SYNTH_STAT)"
-    return
-  }
-  set file [open $::env(SYNTH_STAT)]
-  set text [read $file]
-  close $file
-  # Totals follow the hierarchy table
-  set text [string range $text [string first "=== design hierarchy ===" $text] end]
-  if {![regexp {Chip area for top module '[^']*': ([0-9.]+)} $text -> total]} {
-    report "core size" 0 "no chip area in $::env(SYNTH_STAT)"
-    return
-  }
-  set macro_lib_area 0.0
-  set macro_area 0.0
-  foreach macro [macros] {
-    set master [$macro getMaster]
-    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
-  foreach name [lsort -unique [lmap macro [macros] { [$macro getMaster] getName }]] {
-    if {![regexp "\\n\\s*\\d+\\s+(\[0-9.eE+\]+)\\s+$name\\s*\\n" $text -> area]} {
-      report "core size" 0 "no area of $name in $::env(SYNTH_STAT)"
-      return
-    }
-    set macro_lib_area [expr {$macro_lib_area + $area}]
-  }
-  set cells [expr {$total - $macro_lib_area}]
-  set wanted [expr {($macro_area + 1.25 * $cells) / 0.54}]
-  set core_area [expr {$width * $height}]
-  report "core size" [expr {abs($core_area / $wanted - 1.0) <= 0.05}] \
-    [format "%.0f um2, against %.0f um2 from %.0f um2 of synthesized cells (within 5%%)" $core_area $wanted $cells]
 }
 
 # No cell inside a macro's halo
@@ -534,12 +560,10 @@ proc check_layers {top_layer {top_supply_layer ""}} {
     [expr {[llength $wrong] ? "[lindex $wrong 0] ([llength $wrong] faults)" : "signals up to $top_layer[expr {$top_supply_layer eq "" ? "" : ", supply up to $top_supply_layer"}]"}]
 }
 
-# The placed layout has no clock tree, hold buffers or repair yet, which the
-# sizing allows a quarter of the cell area for, so the band reaches 7 points
-# below the target.
+# Sites and M5 tracks across, rows and M4 tracks up
 proc check_partition {} {
-  check_utilization 54 7
-  check_core_size
+  check_utilization 54 0.432 2.16
+  check_core_aspect
   check_keepouts
   check_macros_legal
   check_partition_macros

@@ -49,30 +49,37 @@ function_check() {
   echo "$status" > "build/ci/$name.status"
 }
 
-# The bench checks use their own cores while the flow runs beside them.
+# The own checks' runs on their bad inputs read only committed cases
+selftest_check() {
+  make check-selftest > build/ci/selftest.log 2>&1
+  echo $? > build/ci/selftest.status
+}
+
+# The bench checks and the selftests use their own cores while the flow runs
+# beside them.
 function_checks() {
   function_check function_top
   function_check function_bank
+  selftest_check
 }
-rm -f build/ci/function_*.status
+rm -f build/ci/function_*.status build/ci/selftest.status
 function_checks &
 function_pid=$!
 
 step model-test make model-test
+# The partition placed, and the top's synthesized netlist only
 step flow-bank make place-bank NUM_CORES=8
 step floorplan-bank make check-floorplan-bank
 step early-bank make early-bank
 step views-bank make abstract-bank NUM_CORES=8
-step flow-top make place-top NUM_CORES=8
-step floorplan-top make check-floorplan-top
-step early-top make early-top
+step synth-top make synth-top NUM_CORES=8
+step early-top make early-top STAGE=1_synth
 step xreset make check-xreset
-step selftest make check-selftest
+# The top is not placed here, and its SLVT share is judged on the final layout
 step vt-bank make check-vt-bank
-step vt-top make check-vt-top
 
 wait $function_pid
-for name in function_top function_bank; do
+for name in function_top function_bank selftest; do
   echo "=== $name"
   tail -n 40 build/ci/$name.log
   if [ -f build/ci/$name.status ]; then

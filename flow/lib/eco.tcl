@@ -10,11 +10,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(RMC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -217,6 +214,14 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# The SDC picks the register that the port delays count from by its clock
+# arrival, so it is read once the extracted clock tree is. Read earlier, it
+# chose a register 8.8 ps later than sign-off's at FF, and the repair took
+# every input port's hold for 8.8 ps safer than it was (runs/016).
+set ::clock_tree_built 1
+read_sdc $::env(RMC_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 eco_slacks "before the repair"
 

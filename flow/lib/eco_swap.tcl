@@ -18,16 +18,18 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(RMC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 if {![file exists $::env(ECO_SPEF)]} {
   utl::error FLW 960 "No extracted parasitics at $::env(ECO_SPEF)."
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# After the parasitics, so that the port reference is sign-off's (eco.tcl)
+set ::clock_tree_built 1
+read_sdc $::env(RMC_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 set margin 5
 if {[env_var_exists_and_non_empty ECO_SWAP_MARGIN]} {

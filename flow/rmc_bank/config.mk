@@ -39,13 +39,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # Floorplan
-# The core is (5,794 um2 of macros + 1.25 x synthesized cell area) / 0.54 at
-# 1:2, snapped across to 0.432 um (sites and M5 tracks) and up to 2.16 um
-# (rows and M4 tracks). Synthesis gives 4,802 um2 of cells, so the core is
-# 21,845 um2, or 104.544 x 209.52 um. A margin of two rows keeps the outer
-# rails and their vias inside the die.
-export DIE_AREA = 0 0 105.624 210.6
-export CORE_AREA = 0.54 0.54 105.084 210.06
+# The core is (5,794 um2 of macros + 1.15 x synthesized cell area) / 0.54 at
+# 1:2, snapped up to 0.432 um across (sites and M5 tracks) and 2.16 um up
+# (rows and M4 tracks). Synthesis gives 4,802 um2 of cells, and run D's
+# routed layout 5,530 um2 of cells and taps, 1.15 times as much
+# (runs/010, doc/plan.rst). The core is 20,956 um2, or 102.384 x 205.2 um
+# (21,009 um2, 53.9%). A margin of two rows keeps the outer rails and their
+# vias inside the die, which is 103.464 x 206.28 um (21,342 um2).
+export DIE_AREA = 0 0 103.464 206.28
+export CORE_AREA = 0.54 0.54 102.924 205.74
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 

@@ -37,13 +37,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/rmc_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_ABSTRACT)/rmc_bank_fast.lib
 
 # Floorplan
-# Two rows of four partitions (105.624 x 210.6 um each) with 12 um channels,
-# a 30 um spine and 8 um margins: 4 x 105.624 + 3 x 12 + 2 x 8 = 474.5 um
-# across and 2 x 210.6 + 30 + 2 x 8 = 467.2 um up. Partition origins snap to
-# the 0.192 um track grid, which leaves the die at 474.336 x 468.72 um (sites
-# and rows). Two rows of margin keep the outer rails inside the die.
-export DIE_AREA = 0 0 474.336 468.72
-export CORE_AREA = 0.54 0.54 473.796 468.18
+# Two rows of four partitions (103.464 x 206.28 um each) with 12 um channels,
+# a 30 um spine and 8 um margins: 4 x 103.464 + 3 x 12 + 2 x 8 = 465.9 um
+# across and 2 x 206.28 + 30 + 2 x 8 = 458.6 um up. Partition origins snap
+# down to the 0.192 um track grid and the die up to the 0.432 um grid and the
+# 2.16 um rows, which gives 466.128 x 460.08 um. Two rows of margin keep the
+# outer rails inside the die.
+export DIE_AREA = 0 0 466.128 460.08
+export CORE_AREA = 0.54 0.54 465.588 459.54
 export RMC_PARTITION_CHANNEL = 12
 export RMC_PARTITION_SPINE = 30
 export RMC_PARTITION_MARGIN = 8
