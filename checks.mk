@@ -243,28 +243,37 @@ selftest-vt-share:
 	grep -q '^PASS vt rmc_bank' $(VT_SELFTEST)/rvt.log
 	@echo "PASS selftest-vt-share"
 
-# Idle against full-load standard-cell power, from a gate-level run of the workload
+# Idle against full-load standard-cell power, from a gate-level run of the
+# workload, judged at SS and reported at TT
 .PHONY: check-idle-power selftest-idle-power
+IDLE_POWER_OUT ?= $(BUILD)/power
 
 check-idle-power:
-	FLOW_HOME=$(FLOW_HOME) OUT=$(BUILD)/power scripts/idle_power.sh
+	FLOW_HOME=$(FLOW_HOME) OUT=$(IDLE_POWER_OUT) scripts/idle_power.sh
 
-# The committed case keeps its clock running between frames, so the check
-# must fail on the ratio and on nothing else.
+# Both cases must fail on the ratio at SS and on nothing else. The clock
+# case keeps its clock running between frames. The leakage case is within
+# the limit at TT and over it at SS, so it shows which corner is judged.
 IDLE_POWER_CASE = tests/cases/idle-power
 selftest-idle-power:
-	mkdir -p $(BUILD)/power
-	FLOW_HOME=$(FLOW_HOME) OUT=$(BUILD)/power/selftest \
-	TOP_NETLIST=$(IDLE_POWER_CASE)/top.v TOP_SPEF=$(IDLE_POWER_CASE)/top.spef \
-	BANK_NETLIST=$(IDLE_POWER_CASE)/bank.v BANK_SPEF=$(IDLE_POWER_CASE)/bank.spef \
-	SDC=$(IDLE_POWER_CASE)/top.sdc BUSY_VCD=$(IDLE_POWER_CASE)/busy.vcd IDLE_VCD=$(IDLE_POWER_CASE)/idle.vcd \
-	scripts/idle_power.sh > $(BUILD)/power/selftest.log 2>&1; \
-	status=$$?; \
-	tail -n 6 $(BUILD)/power/selftest.log; \
-	if [ $$status -ne 0 ] && tail -n 1 $(BUILD)/power/selftest.log | \
-		grep -q '^FAIL idle-power: idle power [0-9.]*% of full load, over 15%$$'; then \
-		echo "PASS selftest-idle-power"; \
-	else \
-		echo "FAIL selftest-idle-power: the check did not fail on the idle ratio alone"; \
-		exit 1; \
-	fi
+	mkdir -p $(IDLE_POWER_OUT)
+	set -e; \
+	for case in clock leakage; do \
+		if [ $$case = clock ]; then files=$(IDLE_POWER_CASE); else files=$(IDLE_POWER_CASE)/leakage; fi; \
+		log=$(IDLE_POWER_OUT)/selftest_$$case.log; \
+		status=0; \
+		FLOW_HOME=$(FLOW_HOME) OUT=$(IDLE_POWER_OUT)/selftest_$$case \
+		TOP_NETLIST=$$files/top.v TOP_SPEF=$$files/top.spef BANK_NETLIST=$$files/bank.v BANK_SPEF=$$files/bank.spef \
+		SDC=$$files/top.sdc BUSY_VCD=$$files/busy.vcd IDLE_VCD=$$files/idle.vcd \
+		scripts/idle_power.sh > $$log 2>&1 || status=$$?; \
+		tail -n 5 $$log; \
+		if [ $$status -eq 0 ] || ! tail -n 1 $$log | \
+			grep -q '^FAIL idle-power at SS: idle power [0-9.]*% of full load, over 15%$$'; then \
+			echo "FAIL selftest-idle-power: the $$case case did not fail on the idle ratio at SS alone"; \
+			exit 1; \
+		fi; \
+	done; \
+	awk '$$1 == "TT" && /reported only/ { found = 1; exit !($$9 + 0 < 15) } END { if (!found) exit 1 }' \
+		$(IDLE_POWER_OUT)/selftest_leakage.log || \
+		{ echo "FAIL selftest-idle-power: the leakage case is not within the limit at TT"; exit 1; }
+	@echo "PASS selftest-idle-power"

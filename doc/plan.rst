@@ -330,12 +330,13 @@ grid and the top's M7 pitch (``scripts/feed_points.tcl``). The coefficient
 SRAMs have M4 rails only 96 nm wide, so they get their own M5 straps at a
 quarter of the core's pitch.
 
-Idle power between frames is judged at the typical corner, as sign-off's
-power figure is, on a gate-level run of the workload: the top and one
-partition from their final netlists and extracted wires, the other seven
-partitions counted alike. The SRAMs' power is reported apart and is not part
-of the 15% share, which is standard-cell power only. Nearly all idle power
-is leakage, so the share grows at the slow corner's 100 C.
+Idle power between frames is judged at SS (0.63 V, 100 C), like every other
+target, on a gate-level run of the workload: the top and one partition from
+their final netlists and extracted wires, the other seven partitions counted
+alike. Nearly all idle power is leakage, which is highest there, so the
+check also reports the typical corner for comparison only. The SRAMs' power
+is reported apart and is not part of the 15% share, which is standard-cell
+power only.
 
 Timing budgets
 --------------

@@ -24,18 +24,29 @@ BUSY_WINDOW_NS=${BUSY_WINDOW_NS:-2000}
 SIM_TIMEOUT=${SIM_TIMEOUT:-1800}
 mkdir -p "$OUT"
 
-# Liberty of the flow's three threshold flavours, typical unless CORNER is set
-export CORNER=${CORNER:-TT}
+# Liberty of the flow's three threshold flavours. Idle power is judged at
+# SS, where leakage is highest, and TT is given beside it.
 LIB_DIR=$FLOW_HOME/platforms/asap7/lib/NLDM
-CELL_LIBS=()
-for vt in L R SL; do
-  CELL_LIBS+=("$LIB_DIR"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}VT_${CORNER}_nldm_2*.lib.gz)
-  CELL_LIBS+=("$LIB_DIR/asap7sc7p5t_SEQ_${vt}VT_${CORNER}_nldm_220123.lib")
+declare -A CONDITIONS=([SS]=PVT_0P63V_100C [TT]=PVT_0P7V_25C)
+declare -A CORNER_NAME=([SS]="SS 0.63 V 100 C" [TT]="TT 0.7 V 25 C")
+declare -A CELL_LIBS
+for corner in SS TT; do
+  libs=()
+  for vt in L R SL; do
+    libs+=("$LIB_DIR"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}VT_${corner}_nldm_2*.lib.gz)
+    libs+=("$LIB_DIR/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib")
+  done
+  for lib in "${libs[@]}"; do
+    [ -r "$lib" ] || fail "no Liberty file $lib"
+    conditions=$(zcat -f "$lib" | awk '$1 == "default_operating_conditions" { sub(/;/, "", $3); print $3; exit }')
+    [ "$conditions" = "${CONDITIONS[$corner]}" ] ||
+      fail "$lib is at '$conditions', not ${CONDITIONS[$corner]}"
+  done
+  CELL_LIBS[$corner]="${libs[*]}"
 done
-for lib in "${CELL_LIBS[@]}"; do
-  [ -r "$lib" ] || fail "no Liberty file $lib"
-done
-export LIBERTY="${CELL_LIBS[*]} $LIB_DIR/fakeram_256x64.lib $LIB_DIR/fakeram7_64x28.lib"
+
+# The SRAM macros have typical views only, at either corner.
+SRAM_LIBS="$LIB_DIR/fakeram_256x64.lib $LIB_DIR/fakeram7_64x28.lib"
 
 # Both windows can be given as VCDs, which skips the simulation.
 if [ -n "${BUSY_VCD:-}" ] || [ -n "${IDLE_VCD:-}" ]; then
@@ -50,7 +61,8 @@ else
   RTL=("${RTL[@]/#/$SOURCE/}")
 
   # Zero-delay cell models from the same Liberty
-  python3 scripts/liberty_models.py "$OUT/cells.v" "${CELL_LIBS[@]}" || fail "cell models not written"
+  read -ra model_libs <<< "${CELL_LIBS[SS]}"
+  python3 scripts/liberty_models.py "$OUT/cells.v" "${model_libs[@]}" || fail "cell models not written"
 
   # The top and one partition come from their final netlists, and the other
   # seven partitions from RTL. Eight partitions at gate level make some
@@ -124,18 +136,68 @@ else
   ls -l "$BUSY_VCD" "$IDLE_VCD"
 fi
 
-# Power of both windows, and the verdict
-timeout 3600 sta -no_splash -threads 2 -exit scripts/idle_power.tcl 2>&1 | tee "$OUT/power.log"
-status=${PIPESTATUS[0]}
-last=$(tail -n 1 "$OUT/power.log")
-case "$last" in
+# Power of both windows at both corners, one sta each
+declare -A STA_PID STATUS VERDICT
+for corner in SS TT; do
+  CORNER=$corner LIBERTY="${CELL_LIBS[$corner]} $SRAM_LIBS" \
+    timeout 3600 sta -no_splash -threads 1 -exit scripts/idle_power.tcl > "$OUT/power_$corner.log" 2>&1 &
+  STA_PID[$corner]=$!
+done
+for corner in SS TT; do
+  wait "${STA_PID[$corner]}"
+  STATUS[$corner]=$?
+  VERDICT[$corner]=$(tail -n 1 "$OUT/power_$corner.log")
+  echo
+  echo "== $corner"
+  cat "$OUT/power_$corner.log"
+done
+echo
+
+# TT is reported only, so a ratio over the limit there is no failure, but
+# anything else that stops its figure is.
+ratio_miss='^FAIL idle-power: idle power [0-9.]+% of full load, over 15%$'
+case "${VERDICT[TT]}" in
   "PASS idle-power"*)
-    [ "$status" -eq 0 ] || fail "sta exited with $status"
-    ;;
-  "FAIL idle-power"*)
-    exit 1
+    [ "${STATUS[TT]}" -eq 0 ] || fail "sta at TT exited with ${STATUS[TT]}"
     ;;
   *)
-    fail "power analysis ended without a verdict (exit $status), see $OUT/power.log"
+    [[ "${VERDICT[TT]}" =~ $ratio_miss ]] ||
+      fail "at TT: ${VERDICT[TT]#FAIL idle-power: } (exit ${STATUS[TT]}), see $OUT/power_TT.log"
     ;;
 esac
+case "${VERDICT[SS]}" in
+  "PASS idle-power"*)
+    [ "${STATUS[SS]}" -eq 0 ] || fail "sta at SS exited with ${STATUS[SS]}"
+    ;;
+  "FAIL idle-power"*)
+    ;;
+  *)
+    fail "power analysis at SS ended without a verdict (exit ${STATUS[SS]}), see $OUT/power_SS.log"
+    ;;
+esac
+
+# Both corners side by side
+printf '%-16s %10s %10s %14s %10s\n' corner "busy mW" "idle mW" "idle leak mW" idle/busy
+for corner in TT SS; do
+  row=$(awk '$1 == "busy" && NF == 6 { busy = $2 }
+             $1 == "idle" && NF == 6 { idle = $2; leakage = $5 }
+             $1 == "idle/busy" { ratio = $4 }
+             END { if (busy != "" && idle != "" && ratio != "")
+                     printf "%10.3f %10.3f %14.3f %10s", busy, idle, leakage, ratio }' \
+          "$OUT/power_$corner.log")
+  if [ -z "$row" ]; then
+    [[ "${VERDICT[SS]}" == "FAIL idle-power"* ]] || fail "no power table at $corner, see $OUT/power_$corner.log"
+    row="no figures"
+  fi
+  if [ "$corner" = SS ]; then
+    printf '%-16s %s  judged, limit 15%%\n' "${CORNER_NAME[$corner]}" "$row"
+  else
+    printf '%-16s %s  reported only\n' "${CORNER_NAME[$corner]}" "$row"
+  fi
+done
+sram=$(awk '$1 == "busy" && NF == 6 { busy = $6 } $1 == "idle" && NF == 6 { idle = $6 }
+            END { if (busy != "") printf "busy %.3f mW, idle %.3f mW", busy, idle }' "$OUT/power_SS.log")
+echo "SRAM macros, not in the ratio: ${sram:-no figures} (typical views at either corner, so estimates)"
+
+echo "${VERDICT[SS]/idle-power:/idle-power at SS:}"
+[ "${STATUS[SS]}" -eq 0 ] || exit 1

@@ -1,0 +1,3 @@
+# Written by make_leakage_case.py
+create_clock -name clk -period 1000 [get_ports clk]
+set_load 5 [all_outputs]
