@@ -229,6 +229,7 @@ image-top:
 		-rd out=$(TOP_WORK)/$(STAGE).png -rd width=800
 
 include checks.mk
+include handoff.mk
 
 # Continuous integration
 PYTHON ?= /usr/bin/python3
@@ -289,7 +290,7 @@ signoff:
 OWN_CHECKS = check-floorplan-bank check-floorplan-top check-xreset check-depth check-vt-bank check-vt-top check-scan-bank check-scan-top \
 	check-flat-timing check-clock-tree check-eco-budget check-flat-slew check-idle-power
 OWN_SELFTESTS = selftest-xreset selftest-depth selftest-vt-share selftest-scan-shift selftest-flat-timing selftest-flat-si selftest-clock-tree selftest-eco-budget \
-	selftest-flat-slew selftest-idle-power
+	selftest-flat-slew selftest-idle-power selftest-pin-order
 
 .PHONY: own-checks
 own-checks:

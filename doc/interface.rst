@@ -49,6 +49,12 @@ port                      dir    width  clock     meaning
 The top has one parameter, ``RING_NODE_ID`` (8 bits, default ``8'h21``), the
 node number that the unit answers to on the ring.
 
+The exact place of every pin, with its edge, layer, order along the edge and
+position, is read from each block's final layout by ``scripts/pin_order.tcl``.
+``make pin-orders`` writes it for the top and the partition to
+``build/handoff/pin_order_rmc_top.csv`` and ``pin_order_rmc_bank.csv``, which
+chip integration takes with the other views (``doc/integration.rst``).
+
 Sample format
 ~~~~~~~~~~~~~
 
@@ -240,18 +246,18 @@ Partition register map
 Word addresses within a partition (``addr[9:0]``). All registers are 32 bits
 wide; unlisted bits read as 0 and are ignored on write.
 
-===============  ======  ============  =====================================================
-address          name    access        contents
-===============  ======  ============  =====================================================
-0x000            STATUS  R, W1C        [0] IDLE, [1] FRAME_ACTIVE (read only);
-                                       [4] NO_TLAST, [5] SHORT, [6] FOREIGN (sticky, write 1 to clear)
-0x001            ERRORS  R, W clears   [15:0] records with at least one fault, saturating at 65,535
-0x002            RECORDS R             [23:0] records entered since the last ``frame_start``
-0x003            PARAMS  R             [2:0] ``bank_id``, [10:8] TAPS, [13:12] coefficient words a phase
-0x040 + c        APERTURE R/W          [23:0] aperture delay A[c] of local channel c = 0 to 23
-0x080 + c        PHASE   R/W           [15:0] carrier phase P[c] of local channel c = 0 to 23
-0x100 + 4p + m   COEF    R/W           phase p = 0 to 63, word m: [11:0] tap 2m, [23:12] tap 2m + 1
-===============  ======  ============  =====================================================
+===============  ========  ============  =====================================================
+address          name      access        contents
+===============  ========  ============  =====================================================
+0x000            STATUS    R, W1C        [0] IDLE, [1] FRAME_ACTIVE (read only);
+                                         [4] NO_TLAST, [5] SHORT, [6] FOREIGN (sticky, write 1 to clear)
+0x001            ERRORS    R, W clears   [15:0] records with at least one fault, saturating at 65,535
+0x002            RECORDS   R             [23:0] records entered since the last ``frame_start``
+0x003            PARAMS    R             [2:0] ``bank_id``, [10:8] TAPS, [13:12] coefficient words a phase
+0x040 + c        APERTURE  R/W           [23:0] aperture delay A[c] of local channel c = 0 to 23
+0x080 + c        PHASE     R/W           [15:0] carrier phase P[c] of local channel c = 0 to 23
+0x100 + 4p + m   COEF      R/W           phase p = 0 to 63, word m: [11:0] tap 2m, [23:12] tap 2m + 1
+===============  ========  ============  =====================================================
 
 Local channel c of partition b is channel 24b + c. ``RECORDS`` counts a
 record when its last beat enters. ``FRAME_ACTIVE`` is 1 from shortly after
