@@ -190,3 +190,13 @@ without macros. DRC is the router's marker count.
      - 0
      - 3,459
      - ``012_top_eco_ties.rst``
+   * - 013
+     - both
+     - bench, surviving mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``013_mutants.rst``

@@ -957,6 +957,8 @@ module rmc_top_tb;
   longint measured_samples = 0;
   bit gap_check = 1'b0;
   longint lane_first_in[LANES];
+  longint lane_last_in[LANES];
+  int lane_frame_beats[LANES];
   longint lane_first_out[LANES];
   longint lane_last_out[LANES];
   int lane_frame_samples[LANES];
@@ -970,6 +972,8 @@ module rmc_top_tb;
       out_hold[p] = 1'b0;
       out_hold_value[p] = '0;
       lane_first_in[p] = -1;
+      lane_last_in[p] = -1;
+      lane_frame_beats[p] = 0;
       lane_first_out[p] = -1;
       lane_last_out[p] = -1;
       lane_frame_samples[p] = 0;
@@ -1039,6 +1043,15 @@ module rmc_top_tb;
     end
     if (lane_first_in[lane] < 0)
       lane_first_in[lane] = clk_cycle;
+
+    // Both sets are free when a frame starts, so a source that never pauses
+    // has the first eight records taken at one beat a cycle.
+    if (gap_check && lane_frame_beats[lane] > 0 && lane_frame_beats[lane] < 8 * RECORD
+        && clk_cycle - lane_last_in[lane] > 1)
+      fail($sformatf("lane %0d took no beat for %0d cycles before beat %0d of the frame, with a set free", lane,
+                     clk_cycle - lane_last_in[lane] - 1, lane_frame_beats[lane]));
+    lane_last_in[lane] = clk_cycle;
+    lane_frame_beats[lane]++;
     if (open_record[lane] == null)
       open_record[lane] = new(lane, records_in[lane], beat.user, taps);
     record = open_record[lane];
@@ -1210,6 +1223,8 @@ module rmc_top_tb;
       records_out[p] = 0;
       source_records[p] = 0;
       lane_first_in[p] = -1;
+      lane_last_in[p] = -1;
+      lane_frame_beats[p] = 0;
       lane_first_out[p] = -1;
       lane_last_out[p] = -1;
       lane_frame_samples[p] = 0;
