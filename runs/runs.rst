@@ -200,3 +200,13 @@ without macros. DRC is the router's marker count.
      - --
      - --
      - ``013_mutants.rst``
+   * - 017 E
+     - rmc_bank
+     - GDS on the 54% outline, full sign-off (all but ``record`` passed)
+     - +47.2
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 5,542
+     - ``017_bank_outline.rst``

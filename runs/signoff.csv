@@ -5,18 +5,18 @@ rmc_bank,bench_cycles,60949
 rmc_bank,bench_idle_end_ns,44328.7
 rmc_bank,bench_idle_start_ns,42328.7
 rmc_bank,bench_samples_per_cycle,7.995
-rmc_bank,cell_area_um2,5529.7
-rmc_bank,core_area_um2,21904.1
-rmc_bank,die_area_um2,22244.4
+rmc_bank,cell_area_um2,5541.65
+rmc_bank,core_area_um2,21009.2
+rmc_bank,die_area_um2,21342.6
 rmc_bank,excepted_endpoints,0
 rmc_bank,exceptions,1
-rmc_bank,hold_slack_ns,0.004416
+rmc_bank,hold_slack_ns,0.011411
 rmc_bank,period_ns,1
-rmc_bank,power_mw,88.3062
-rmc_bank,setup_slack_ns,0.032568
+rmc_bank,power_mw,88.3588
+rmc_bank,setup_slack_ns,0.047242
 rmc_bank,synth_cells,39524
 rmc_bank,timed_endpoints,18880
-rmc_bank,wire_length_um,218868
+rmc_bank,wire_length_um,220842
 rmc_top,bench_busy_end_ns,40532.5
 rmc_top,bench_busy_start_ns,16142.5
 rmc_top,bench_cycles,60949
