@@ -229,6 +229,7 @@ image-top:
 		-rd out=$(TOP_WORK)/$(STAGE).png -rd width=800
 
 include checks.mk
+include eco.mk
 include handoff.mk
 
 # Continuous integration

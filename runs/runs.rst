@@ -210,3 +210,13 @@ without macros. DRC is the router's marker count.
      - 0
      - 5,542
      - ``017_bank_outline.rst``
+   * - 014
+     - rmc_top_eco
+     - output-bus ECO trial on run 012's top, global route (detailed route stopped)
+     - -162.8 (550 ps budget, estimate)
+     - --
+     - +98.3
+     - 0
+     - --
+     - --
+     - ``014_output_bus_eco_trial.rst``

@@ -1,0 +1,38 @@
+# Output-bus revision rmc_top_eco, built by flow/rmc_top_eco/eco.tcl on a
+# copy of the base's routed top in a work folder of its own. The base's
+# results are only read, so this target never rebuilds them: run final-top
+# and eco-top first.
+
+ECO_WORK ?= $(BUILD)/rmc_top_eco
+ECO_RESULTS = $(ECO_WORK)/results/asap7/rmc_top/base
+ECO_BASE_ODB ?= $(TOP_RESULTS)/6_final.odb
+ECO_BASE_SPEF ?= $(basename $(ECO_BASE_ODB)).spef
+ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/rmc_top_eco/config.mk WORK_HOME=$(ECO_WORK) \
+	BANK_ABSTRACT=$(BANK_ABSTRACT)
+
+.PHONY: eco-revision
+eco-revision:
+	test -f $(ECO_BASE_ODB) && test -f $(ECO_BASE_SPEF)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE_ODB) $(ECO_RESULTS)/base.odb
+	cp $(ECO_BASE_SPEF) $(ECO_RESULTS)/base.spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rmc_top_eco/eco.tcl ODB_FILE=$(ECO_RESULTS)/base.odb \
+		ECO_SPEF=$(ECO_RESULTS)/base.spef ECO_OUT=$(ECO_RESULTS)/5_route.odb RUN_LOG_NAME_STEM=eco
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+
+ECO_STAGE ?= 6_final
+ECO_FLAT_OUT ?= $(BUILD)/flat_timing_eco
+
+.PHONY: report-eco check-flat-timing-eco
+report-eco:
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/report_timing.tcl \
+		ODB_FILE=$(ECO_RESULTS)/$(ECO_STAGE).odb RUN_LOG_NAME_STEM=report_$(ECO_STAGE)
+
+# Flat timing of the revision against its own constraints. The locked
+# limits that its sign-off includes ask only 400 ps of m_axis_*, so the
+# 550 ps is held here too.
+check-flat-timing-eco:
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+		FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef FLAT_SDC=constraints/rmc_top_eco.sdc FLAT_OUT=$(ECO_FLAT_OUT)
