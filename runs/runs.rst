@@ -220,3 +220,13 @@ without macros. DRC is the router's marker count.
      - --
      - --
      - ``014_output_bus_eco_trial.rst``
+   * - 019
+     - rmc_top
+     - GDS on run E's outline and views, sign-off before the ECO stage (no DRC)
+     - +5.4
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 3,544
+     - ``019_top_outline.rst``
