@@ -262,7 +262,8 @@ early-top:
 		--early $(TOP_RESULTS)/$(if $(filter 1_synth,$(STAGE)),1_2_yosys.v,$(STAGE).odb) \
 		--out $(CI_OUT)/early_top
 
-# Every level from the checkout to GDS, then the sign-off runs. Thread counts
+# Every level from the checkout to GDS, then the sign-off runs, and then the
+# output-bus revision built from the final top and signed off. Thread counts
 # are fixed, since the placer and router give the same layout only at the
 # same count. The partition's sign-off runs beside the top's flow.
 FLOW_THREADS = 8
@@ -284,6 +285,12 @@ signoff:
 	if [ $$status -eq 0 ]; then \
 		signoff run signoff/rmc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rmc_top || status=1; \
 		$(MAKE) own-checks || status=1; \
+		if $(MAKE) eco-revision NUM_CORES=$(FLOW_THREADS); then \
+			signoff run signoff/rmc_top_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rmc_top_eco || status=1; \
+			$(MAKE) check-flat-timing-eco || status=1; \
+		else \
+			status=1; \
+		fi; \
 	fi; \
 	exit $$status
 
