@@ -148,7 +148,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_COMMON) \
 		flow/rmc_top/keepout.tcl flow/rmc_top/scan_swap.tcl flow/lib/pins.tcl flow/lib/macros.tcl flow/lib/scan.tcl
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/rmc_top/scan_stitch.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/rmc_top/scan_stitch.tcl \
+		flow/rmc_top/port_buffers.tcl flow/rmc_top/port_buffers_place.tcl
 	$(TOP_ORFS) do-place
 	cp $@ $(TOP_WORK)/placed.odb
 

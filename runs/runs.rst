@@ -230,3 +230,13 @@ without macros. DRC is the router's marker count.
      - 0
      - 3,544
      - ``019_top_outline.rst``
+   * - 018
+     - rmc_top
+     - trial to global route: port buffers beside the output registers, output slices at the east end
+     - +35.2
+     - --
+     - +9.6
+     - 0
+     - --
+     - --
+     - ``018_output_bus_room.rst``

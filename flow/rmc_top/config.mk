@@ -66,6 +66,15 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Output stream ports: a buffer of its own and a sized inverter beside each
+# output register, and the output slices at the spine's east end, so that the
+# output-bus revision only resizes those buffers and reroutes (runs/018)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers_place.tcl
+export RMC_PORT_BUFFER_CELL = BUFx12f_ASAP7_75t_R
+export RMC_PORT_INVERTER_SIZE = 3
+export RMC_OUTPUT_REGION_WIDTH = 64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/supply.tcl
 

@@ -196,9 +196,28 @@ foreach port [$block getBTerms] {
   }
 }
 utl::info FLW 995 "[dict size $drivers] cells drive the [llength $outputs] m_axis_* outputs."
+
+# The base holds its port buffers and their nets (flow/rmc_top/port_buffers.tcl),
+# so they are released for the sizing and held again after it.
+set released {}
+foreach port [$block getBTerms] {
+  if {![string match m_axis_* [$port getName]] || [$port getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$port getNet]
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend released $net
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $drivers [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {[dict exists $drivers [$inst getName]]} {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend released $inst
+    }
+  } elseif {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -207,6 +226,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -s
   -skip_pin_swap -skip_buffer_removal -skip_last_gasp
 foreach inst $held {
   $inst setDoNotTouch 0
+}
+foreach object $released {
+  $object setDoNotTouch 1
 }
 stream_slacks "north edge, drivers sized"
 report_checks -path_delay max -to $outputs -format full_clock_expanded -fields {slew cap fanout} -digits 1
