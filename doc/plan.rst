@@ -298,6 +298,13 @@ The M7 tracks over partitions 2 and 3 and in the east margin are kept free of
 top signal wires, because the output-bus revision reroutes ``m_axis_*`` there
 to the north-east edge.
 
+Each ``m_axis_*`` output has a BUFx12f of its own beside its output register,
+after the slice's inverter at x3, and both are held through the flow. The
+output slices are placed at the east end of the spine, within 64 um of the
+core's east edge. The base then meets 400 ps on the east edge with room to
+spare, and the revision only resizes those buffers for the longer wires to
+the north edge.
+
 Power
 -----
 

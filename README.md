@@ -100,12 +100,15 @@ its stated 6 or 1 mW.
 - Setup at SS at the top came out at +5.4 ps before the ECO stage, on a
   path through a partition's register port, against +51.6 ps at the clock
   tree stage.
-- The output-bus revision misses 550 ps by an estimated 162.8 ps on the top
-  of `runs/012` (`runs/014`). The base needs a port buffer beside each
-  output register, the output slices gathered toward the east end, and
-  routes held to M6 and M7 in the corridor, while still meeting 400 ps on
-  the east edge. A trial of those changes to global route is recorded in
-  `runs/018`.
+- The output-bus revision missed 550 ps by an estimated 162.8 ps on the top
+  of `runs/012` (`runs/014`). The base flow now puts a BUFx12f of its own
+  and an x3 inverter beside each output register and gathers the output
+  slices at the spine's east end. Tried to global route, that met 400 ps on
+  the east edge by 393.8 ps and read +165.3 ps at 550 ps on the north edge,
+  on a straight-line M6 estimate (`runs/018`). It has not been routed yet:
+  the top of `runs/019` was built before it. Whether the revision's router
+  keeps the port nets on M6 and M7 is still open, and `m_axis_tready` reads
+  about -93 ps at the north edge, which the revision does not touch yet.
 - Flat timing, skew and insertion, scan shift, the SLVT share and idle power
   were last run on the top of the earlier outline (`runs/012`, `runs/015`).
 - Mutants: 3 of 30 survive at the top and 1 of 30 and 1 of 20 in the
