@@ -51,6 +51,17 @@ A sign-off run without DRC and the functional checks
     FAIL flat-slew: slow/func: 19 pins over the slew limit (1 inside the partitions) up to 367.8 ps;
                     fast/func: 12 pins over the slew limit (0 inside the partitions) up to 371.0 ps
 
+The other flat checks on the same layout (``build/flat_pre_eco13``)::
+
+    PASS flat-timing: slow/func: setup 5.4 ps, hold 16.9 ps; fast/func: hold 3.5 ps; slow/shift: setup 745.5 ps,
+         hold 33.5 ps; fast/shift: hold 9.8 ps; slow/shift-free: setup 320.4 ps, hold 16.9 ps; fast/shift-free: hold 3.5 ps
+    PASS clock-tree: slow/func: insertion 532.8 ps, skew 85.5 ps; fast/func: insertion 375.1 ps, skew 92.4 ps
+    FAIL eco-budget: slow/func: m_axis_* slack -7.3 ps at 550 ps output delay
+
+The ECO budget on the east edge failed because this top was built before
+the port buffers of ``runs/018`` joined the flow. Skew rose from 71.6 ps to
+85.5 ps at SS and 92.4 ps at FF, against 100 ps.
+
 The slew limit in the views did what it was for: one pin inside a partition
 is over at SS, by 0.7 ps (``u_bank_1/hold9381/A``, 320.7 ps), against 136
 on the top of ``runs/012``. The other misses are top nets of the kind that

@@ -74,8 +74,9 @@ its stated 6 or 1 mW.
 | SLVT share | at most 32% | rmc_bank 24.0%, rmc_top 1.1%, whole unit 22.5% (routed, earlier outline) | `make check-vt-bank`, `check-vt-top`, `runs/012` |
 | line and branch coverage | 90% | rmc_top 99.1% and 98.6%; rmc_bank 99.3% and 98.4% | sign-off `coverage`, `runs/013`, `runs/017` |
 | mutants (all, control) | 26 of 30, 14 of 20 | rmc_top 27 and 20; rmc_bank 29 and 19, every survivor argued equivalent | sign-off `mutants`, `runs/013`, `runs/017` |
-| skew, insertion delay over all registers | 100 ps, 595 ps | flat, earlier outline: SS 71.6 ps skew and 559.9 ps insertion, FF 69.5 and 389.3 ps | `make check-clock-tree`, `runs/012` |
-| flat timing across the hierarchy | met | earlier outline: all six sessions pass, setup +28.4 ps, hold +1.3 ps at FF | `make check-flat-timing`, `runs/012` |
+| skew, insertion delay over all registers | 100 ps, 595 ps | flat, before the ECO stage: SS 85.5 ps skew and 532.8 ps insertion, FF 92.4 and 375.1 ps | `make check-clock-tree`, `runs/019` |
+| flat timing across the hierarchy | met | before the ECO stage: all six sessions pass, setup +5.4 ps, hold +3.5 ps at FF | `make check-flat-timing`, `runs/019` |
+| the revision's 550 ps on the base's east edge | met | **missed** by 7.3 ps before the ECO stage, on a top built before the port buffers | `make check-eco-budget`, `runs/019` |
 | slew over the flat design, partitions' cells included | 320 ps (the cells' Liberty limit) | **missed** before the ECO stage: 19 pins over at SS (1 inside a partition, 320.7 ps) and 12 at FF; 136 inside the partitions on the earlier top | `make check-flat-slew`, `runs/019` |
 | output-bus ECO at 550 ps on the north edge | met | **missed**: -162.8 ps estimated on the earlier top | `make eco-revision`, `runs/014` |
 | scan shift through every chain | every bit | earlier outline: every bit of all 10 top chains and all 4 partition chains | `make check-scan-bank`, `check-scan-top`, `runs/012` |
@@ -109,8 +110,9 @@ its stated 6 or 1 mW.
   the top of `runs/019` was built before it. Whether the revision's router
   keeps the port nets on M6 and M7 is still open, and `m_axis_tready` reads
   about -93 ps at the north edge, which the revision does not touch yet.
-- Flat timing, skew and insertion, scan shift, the SLVT share and idle power
-  were last run on the top of the earlier outline (`runs/012`, `runs/015`).
+- Scan shift, the SLVT share and idle power were last run on the top of
+  the earlier outline (`runs/012`, `runs/015`); flat timing, skew and the
+  ECO budget on the layout of `runs/019` before its ECO stage.
 - Mutants: 3 of 30 survive at the top and 1 of 30 and 1 of 20 in the
   partition. Each is argued equivalent at the ports in `runs/013`, backed by
   36 hashed bench runs; none is proved, and sign-off has no way to list one.
