@@ -236,3 +236,12 @@ Not checked
   reference, and TT and shift were not timed.
 - These figures rest on the SRAMs' typical-only views through the
   partition's views, so they are estimates.
+
+Result
+------
+
+The changes went in with commit ``c750b68``. The ECO stage on the rebuilt
+top of ``runs/019`` took sign-off's reference and repaired to 15 ps, and
+sign-off then read +10.4 ps of hold at FF on the final layout, where the
+same stage had left +1.3 ps in ``runs/012``. That top was built on
+another outline, so the two layouts are not the same.

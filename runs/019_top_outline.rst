@@ -109,6 +109,55 @@ the same layout, because it times after its own first step, which moved
 ``u_out_edge_0/u_slice/skid_data[14]``, the end of the worst hold path at
 FF before the ECO.
 
-Its detailed routing, the final stages and the Vt swap were still running
-when this part of the record was written.
+The stage ran end to end in one make call (97 min at eight threads): the
+ECO session, detailed routing of the changed nets to no marker, the final
+stages, the Vt swap (one driver took SLVT) and the final stages again::
+
+    before the swap: setup 39.5 ps, hold 10.4 ps
+    [INFO FLW-0968] 1 drivers took the SLVT flavour of their cell.
+
+A sign-off run without DRC, LVS, equivalence and the functional checks
+(``build/signoff/top_post_eco13``) then read the final layout::
+
+    PASS  slack        30 of 30 items passed
+    FAIL  electrical   19 of 20 items passed
+            fail pending/slew/*: nothing fails under the pending row rmc_top:electrical:slew/*: remove the row
+    FAIL  clocks       16 of 17 items passed
+            fail pending/slew/*: nothing fails under the pending row rmc_top:clocks:slew/*: remove the row
+    PASS  ir           2 of 2 items passed
+
+Both failures are the pending rows for what the stage has now repaired,
+and the rows were removed.
+
+=====================  =========================  ========================
+figure                 before the ECO stage       after it
+=====================  =========================  ========================
+cells (placed)         24,725                     25,540
+cell area              3,544 um2                  3,613 um2
+setup at SS            +5.4 ps                    +39.0 ps
+hold at FF, TT, SS     +3.5, +13.0, +16.9 ps      +10.4, +19.2, +17.5 ps
+pins over slew (SS)    19                         0 (worst 309.9 ps)
+clock slew at TT       112.0 ps, 5 pins over      26.7 ps
+IR drop VDD, VSS       1.785%, 1.671%             1.785%, 1.671%
+router markers         0                          0
+=====================  =========================  ========================
+
+Hold at FF now signs off at +10.4 ps, against +1.3 ps in ``runs/012``,
+with the ECO reading its constraints after the extracted parasitics and
+repairing to 15 ps (``runs/016``). DRC, LVS, equivalence, the bench,
+coverage, mutants and power were not run on this layout. The clean run of
+``make signoff`` will rebuild it with the port buffers of ``runs/018``.
+
+The flat checks on the final layout (``build/flat_post_eco13``)::
+
+    PASS flat-slew: slow/func: worst slew 309.9 ps; fast/func: worst slew 304.4 ps
+    PASS eco-budget: slow/func: m_axis slack 16.6 ps
+
+No pin inside a partition is over its limit any more. The first run of the
+flat slew check on this layout failed with ``no slew limit report``: its
+pattern for a report row took only rows that end in ``(VIOLATED)``, and with
+no pin over the limit every row ends in ``(MET)``. The pattern now takes
+both, the check passed on the same layout, and its selftest still fails on
+its bad case as it must. Flat timing, skew and insertion, scan shift, the
+SLVT share and idle power were not run on the final layout.
 

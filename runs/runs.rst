@@ -240,3 +240,13 @@ without macros. DRC is the router's marker count.
      - --
      - --
      - ``018_output_bus_room.rst``
+   * - 019 ECO
+     - rmc_top
+     - ECO stage in one make call, GDS, sign-off without DRC, LVS and the functional checks
+     - +39.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 3,613
+     - ``019_top_outline.rst``

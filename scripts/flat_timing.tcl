@@ -405,7 +405,8 @@ proc check_timing {unclocked scan_unclocked} {
 # only here.
 proc check_slew {} {
   global report_stem figures
-  set row {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+(\s+\(VIOLATED\))?$}
+  # A pin row may end in (MET) or (VIOLATED)
+  set row {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+(?:\s+\((MET|VIOLATED)\))?$}
   # The worst pin, which shows that slews were found at all
   sta::redirect_string_begin
   report_check_types -max_slew -digits 1
@@ -428,7 +429,7 @@ proc check_slew {} {
   close $channel
   set over {}
   foreach line [split $text "\n"] {
-    if {[regexp $row [string trim $line] -> pin slew violated] && $violated ne ""} {
+    if {[regexp $row [string trim $line] -> pin slew state] && $state eq "VIOLATED"} {
       dict set over $pin $slew
     }
   }

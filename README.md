@@ -21,8 +21,9 @@ The design is **not signed off** at the locked targets. The outline goals
 (21,450 um2 for `rmc_bank`, 216,000 um2 for `rmc_top`) joined the locked
 limits after both levels had passed sign-off on their first outlines
 (`runs/010`, `runs/012`). Both levels have since been rebuilt on their new
-outlines, and the top's ECO stage and its sign-off on the final layout are
-still to be run in one clean `make signoff`. The RTL is frozen at commit
+outlines and routed to GDS, the top through its ECO stage, but no full
+sign-off run has read the final top, and the clean `make signoff` that
+decides the verdict has not been run. The RTL is frozen at commit
 `03a49f3` (`doc/plan.rst`, "RTL freeze").
 
 - `rmc_bank` run E (`runs/017`, flow of commit `c750b68`) is on its 54%
@@ -31,12 +32,11 @@ still to be run in one clean `make signoff`. The RTL is frozen at commit
   failed only `record`, which still held run D's areas; the record was
   renewed with `--record`.
 - `rmc_top` was rebuilt around run E on a 466.128 x 460.08 um die
-  (214,456 um2), on partition views whose inputs carry a 300 ps slew limit
-  (`runs/019`). Routed and checked before its ECO stage, it meets setup,
-  hold, IR and the die-area goal, and fails slew on 19 top pins and clock
-  slew on 5 registers far from their leaf, which the ECO stage repairs. The
-  flat slew check found one pin inside a partition over the limit, by
-  0.7 ps, against 136 on the top of `runs/012`.
+  (214,456 um2), on partition views whose inputs carry a 300 ps slew limit,
+  and closed by `make eco-top` in one make call (`runs/019`). A sign-off
+  run on the final layout without DRC, LVS, equivalence and the functional
+  checks passed slack (setup +39.0 ps, hold +10.4 ps at FF), electrical,
+  clocks, IR and the die-area goal.
 - The output-bus revision `rmc_top_eco` exists as a script
   (`make eco-revision`, `runs/014`). Its trial on the top of `runs/012`
   missed the 550 ps budget by an estimated 162.8 ps, so the base floorplan
@@ -51,9 +51,10 @@ and cause.
 
 Figures come from the runs named. The partition's come from its run E
 (`runs/017`, flow of commit `c750b68`, sign-off in `build/signoff/rmc_bank13`).
-The top's come from `runs/019` (flow of commit `c750b68`, sign-off without
-DRC and the functional checks in `build/signoff/top_pre_eco13`), on the
-routed layout before its ECO stage, unless another run is named. Figures
+The top's come from `runs/019` (flow of commit `c750b68`), from the final
+layout after the ECO stage (sign-off without DRC, LVS, equivalence and the
+functional checks in `build/signoff/top_post_eco13`) unless they are marked
+as before it (`build/signoff/top_pre_eco13`). Figures
 that only `runs/012` measured are from the top of the earlier outline.
 Layout figures rest on the SRAMs' typical-only timing views with a 10%
 derate, so they are estimates, as is power, in which each SRAM counts at
@@ -61,11 +62,11 @@ its stated 6 or 1 mW.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | rmc_bank +47.2 ps; rmc_top +5.4 ps before the ECO stage | `runs/017`, `runs/019` |
-| hold at FF, and in shift at every corner | 0 ps | rmc_bank +11.4 ps; rmc_top +3.5 ps at FF, +13.0 ps at TT, +16.9 ps at SS, the same in shift | `runs/017`, `runs/019` |
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | rmc_bank +47.2 ps; rmc_top +39.0 ps | `runs/017`, `runs/019` |
+| hold at FF, and in shift at every corner | 0 ps | rmc_bank +11.4 ps; rmc_top +10.4 ps at FF, +19.2 ps at TT, +17.5 ps at SS | `runs/017`, `runs/019` |
 | throughput, eight lanes | at least 7.95 samples per cycle | 7.995 | bench `test=workload` |
 | partition size | about 26,000 cells (limit 52,000) | 39,524 synthesized, 46,255 routed | `runs/001`, `runs/017` |
-| top size | about 14,000 cells (limit 28,000) | 21,120 synthesized, 24,725 placed (19,130 without buffers and ties, as sign-off counts them) | `runs/019` |
+| top size | about 14,000 cells (limit 28,000) | 21,120 synthesized, 25,540 routed | `runs/019` |
 | die area | rmc_bank 21,450 um2, rmc_top 216,000 um2 | rmc_bank 103.464 x 206.28 um (21,343 um2), rmc_top 466.128 x 460.08 um (214,456 um2) | `runs/017`, `runs/019` |
 | partition utilization | 54% on the final layout | 54.3% routed (floorplan check, band 53.2 to 54.8%) | `runs/017` |
 | read address to rotated output | at most 13 cycles | 10 stages to the FIFO, 11 to the port | `make check-depth` |
@@ -76,14 +77,14 @@ its stated 6 or 1 mW.
 | mutants (all, control) | 26 of 30, 14 of 20 | rmc_top 27 and 20; rmc_bank 29 and 19, every survivor argued equivalent | sign-off `mutants`, `runs/013`, `runs/017` |
 | skew, insertion delay over all registers | 100 ps, 595 ps | flat, before the ECO stage: SS 85.5 ps skew and 532.8 ps insertion, FF 92.4 and 375.1 ps | `make check-clock-tree`, `runs/019` |
 | flat timing across the hierarchy | met | before the ECO stage: all six sessions pass, setup +5.4 ps, hold +3.5 ps at FF | `make check-flat-timing`, `runs/019` |
-| the revision's 550 ps on the base's east edge | met | **missed** by 7.3 ps before the ECO stage, on a top built before the port buffers | `make check-eco-budget`, `runs/019` |
-| slew over the flat design, partitions' cells included | 320 ps (the cells' Liberty limit) | **missed** before the ECO stage: 19 pins over at SS (1 inside a partition, 320.7 ps) and 12 at FF; 136 inside the partitions on the earlier top | `make check-flat-slew`, `runs/019` |
+| the revision's 550 ps on the base's east edge | met | met by 16.6 ps (missed by 7.3 ps before the ECO stage) | `make check-eco-budget`, `runs/019` |
+| slew over the flat design, partitions' cells included | 320 ps (the cells' Liberty limit) | met: worst 309.9 ps at SS and 304.4 ps at FF, none over inside the partitions (136 on the earlier top) | `make check-flat-slew`, `runs/019` |
 | output-bus ECO at 550 ps on the north edge | met | **missed**: -162.8 ps estimated on the earlier top | `make eco-revision`, `runs/014` |
 | scan shift through every chain | every bit | earlier outline: every bit of all 10 top chains and all 4 partition chains | `make check-scan-bank`, `check-scan-top`, `runs/012` |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make check-xreset` |
 | static IR drop | 1.0% partition, 2.0% top | rmc_bank 0.934% VDD, 0.850% VSS; rmc_top 1.785% VDD, 1.671% VSS | sign-off `ir`, `runs/017`, `runs/019` |
-| slew, capacitance and fanout (sign-off `electrical`) | Liberty limits, fanout 32 | rmc_bank met; rmc_top **19 pins over** at SS before the ECO stage (367.8 ps) | sign-off `electrical`, `runs/017`, `runs/019` |
-| clock slew | 60 ps at TT | rmc_bank 22.8 ps; rmc_top **5 pins over** before the ECO stage (112.0 ps) | sign-off `clocks`, `runs/017`, `runs/019` |
+| slew, capacitance and fanout (sign-off `electrical`) | Liberty limits, fanout 32 | met at both levels; rmc_top worst slew 309.9 ps at SS (19 pins over before the ECO stage) | sign-off `electrical`, `runs/017`, `runs/019` |
+| clock slew | 60 ps at TT | rmc_bank 22.8 ps; rmc_top 26.7 ps (112.0 ps on 5 pins before the ECO stage) | sign-off `clocks`, `runs/017`, `runs/019` |
 | idle power between frames | at most 15% of full load, at SS | 6.91% at SS (1.13% at TT), earlier outline | `make check-idle-power`, `runs/015` |
 | routing, DRC, LVS | clean | no router marker at either level; rmc_bank routing, DRC and LVS pass (DRC on the windows sign-off draws); rmc_top routing and LVS pass, DRC not run on this layout | sign-off `routing`, `drc`, `lvs`, `runs/017`, `runs/019` |
 
@@ -92,15 +93,9 @@ its stated 6 or 1 mW.
 - `make signoff` from a clean checkout has not been run on this flow. It
   rebuilds both levels, runs the top's ECO stage and signs off both levels
   and every own check, at eight threads; that run decides the verdict.
-- The top's ECO stage and its checks on the final layout: the layout of
-  `runs/019` fails slew on 19 top pins and clock slew on 5 registers before
-  the ECO stage. The stage now reads its constraints after the extracted
-  parasitics, so that it takes sign-off's port reference, and repairs hold
-  to 15 ps (`runs/016`); its first run on this layout is recorded in
-  `runs/019`.
-- Setup at SS at the top came out at +5.4 ps before the ECO stage, on a
-  path through a partition's register port, against +51.6 ps at the clock
-  tree stage.
+- The final top of `runs/019` has had no DRC, LVS, equivalence or
+  functional sign-off. Flat slew and the ECO budget pass on it; flat timing
+  and skew were run before its ECO stage only.
 - The output-bus revision missed 550 ps by an estimated 162.8 ps on the top
   of `runs/012` (`runs/014`). The base flow now puts a BUFx12f of its own
   and an x3 inverter beside each output register and gathers the output
