@@ -39,8 +39,9 @@ decides the verdict has not been run. The RTL is frozen at commit
   clocks, IR and the die-area goal.
 - The output-bus revision `rmc_top_eco` exists as a script
   (`make eco-revision`, `runs/014`). Its trial on the top of `runs/012`
-  missed the 550 ps budget by an estimated 162.8 ps, so the base floorplan
-  must first leave it room (open items).
+  missed the 550 ps budget by an estimated 162.8 ps. The base flow has since
+  been given port buffers that leave it room, tried to global route only
+  (`runs/018`, open items).
 - Hand-off views are built by `make handoff` and pin orders by
   `make pin-orders` (`doc/integration.rst`). Release 1.0 has not been made.
 
@@ -106,8 +107,9 @@ its stated 6 or 1 mW.
   keeps the port nets on M6 and M7 is still open, and `m_axis_tready` reads
   about -93 ps at the north edge, which the revision does not touch yet.
 - Scan shift, the SLVT share and idle power were last run on the top of
-  the earlier outline (`runs/012`, `runs/015`); flat timing, skew and the
-  ECO budget on the layout of `runs/019` before its ECO stage.
+  the earlier outline (`runs/012`, `runs/015`).
+- The routing tail of the revision's ECO script repeats 16 lines of
+  `flow/lib/eco.tcl`.
 - Mutants: 3 of 30 survive at the top and 1 of 30 and 1 of 20 in the
   partition. Each is argued equivalent at the ports in `runs/013`, backed by
   36 hashed bench runs; none is proved, and sign-off has no way to list one.
