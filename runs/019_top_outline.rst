@@ -152,12 +152,15 @@ The flat checks on the final layout (``build/flat_post_eco13``)::
 
     PASS flat-slew: slow/func: worst slew 309.9 ps; fast/func: worst slew 304.4 ps
     PASS eco-budget: slow/func: m_axis slack 16.6 ps
+    PASS clock-tree: slow/func: insertion 532.4 ps, skew 85.6 ps; fast/func: insertion 374.8 ps, skew 92.3 ps
+    PASS flat-timing: slow/func: setup 39.0 ps, hold 17.5 ps; fast/func: hold 10.4 ps; slow/shift: setup 745.2 ps,
+         hold 40.2 ps; fast/shift: hold 15.0 ps; slow/shift-free: setup 314.5 ps, hold 17.5 ps; fast/shift-free: hold 10.4 ps
 
 No pin inside a partition is over its limit any more. The first run of the
 flat slew check on this layout failed with ``no slew limit report``: its
 pattern for a report row took only rows that end in ``(VIOLATED)``, and with
 no pin over the limit every row ends in ``(MET)``. The pattern now takes
 both, the check passed on the same layout, and its selftest still fails on
-its bad case as it must. Flat timing, skew and insertion, scan shift, the
-SLVT share and idle power were not run on the final layout.
+its bad case as it must. Scan shift, the SLVT share and idle power were not
+run on the final layout.
 

@@ -76,8 +76,8 @@ its stated 6 or 1 mW.
 | SLVT share | at most 32% | rmc_bank 24.0%, rmc_top 1.1%, whole unit 22.5% (routed, earlier outline) | `make check-vt-bank`, `check-vt-top`, `runs/012` |
 | line and branch coverage | 90% | rmc_top 99.1% and 98.6%; rmc_bank 99.3% and 98.4% | sign-off `coverage`, `runs/013`, `runs/017` |
 | mutants (all, control) | 26 of 30, 14 of 20 | rmc_top 27 and 20; rmc_bank 29 and 19, every survivor argued equivalent | sign-off `mutants`, `runs/013`, `runs/017` |
-| skew, insertion delay over all registers | 100 ps, 595 ps | flat, before the ECO stage: SS 85.5 ps skew and 532.8 ps insertion, FF 92.4 and 375.1 ps | `make check-clock-tree`, `runs/019` |
-| flat timing across the hierarchy | met | before the ECO stage: all six sessions pass, setup +5.4 ps, hold +3.5 ps at FF | `make check-flat-timing`, `runs/019` |
+| skew, insertion delay over all registers | 100 ps, 595 ps | flat: SS 85.6 ps skew and 532.4 ps insertion, FF 92.3 and 374.8 ps | `make check-clock-tree`, `runs/019` |
+| flat timing across the hierarchy | met | all six sessions pass: setup +39.0 ps, hold +10.4 ps at FF in func and +15.0 ps in shift | `make check-flat-timing`, `runs/019` |
 | the revision's 550 ps on the base's east edge | met | met by 16.6 ps (missed by 7.3 ps before the ECO stage) | `make check-eco-budget`, `runs/019` |
 | slew over the flat design, partitions' cells included | 320 ps (the cells' Liberty limit) | met: worst 309.9 ps at SS and 304.4 ps at FF, none over inside the partitions (136 on the earlier top) | `make check-flat-slew`, `runs/019` |
 | output-bus ECO at 550 ps on the north edge | met | **missed**: -162.8 ps estimated on the earlier top | `make eco-revision`, `runs/014` |
@@ -95,8 +95,8 @@ its stated 6 or 1 mW.
   rebuilds both levels, runs the top's ECO stage and signs off both levels
   and every own check, at eight threads; that run decides the verdict.
 - The final top of `runs/019` has had no DRC, LVS, equivalence or
-  functional sign-off. Flat slew and the ECO budget pass on it; flat timing
-  and skew were run before its ECO stage only.
+  functional sign-off. Flat timing, flat slew, skew and insertion and the
+  ECO budget pass on it.
 - The output-bus revision missed 550 ps by an estimated 162.8 ps on the top
   of `runs/012` (`runs/014`). The base flow now puts a BUFx12f of its own
   and an x3 inverter beside each output register and gathers the output
