@@ -229,8 +229,10 @@ utl::info FLW 1000 "[dict size $tready_buffers] m_axis_tready inputs buffered wi
 
 # With RMC_ECO_TREADY_SPACING set (in um), the wires from the tready buffers
 # and repeaters keep that spacing on M6 and M7, which are the layers of their
-# long runs. Beside the packed output tracks those wires came out with about
-# 0.20 fF/um, where the estimate counts 0.147 (runs/023).
+# long runs. Beside the packed output tracks the 107 um from each buffer to
+# its repeater came out with 0.11 to 0.29 fF/um (0.22 on average), and with
+# 0.064 um of spacing with 0.16 to 0.26 (0.19), where the estimate counts
+# 0.147 (runs/024).
 if {[env_var_exists_and_non_empty RMC_ECO_TREADY_SPACING]} {
   set spacing $::env(RMC_ECO_TREADY_SPACING)
   create_ndr -name tready_spacing -spacing "M6:$spacing M7:$spacing"
@@ -339,7 +341,26 @@ proc spef_merge {base ports target nets} {
   close $out
 }
 
+# With RMC_ECO_WIRE_CAP set (fF/um), M6 and M7 count that capacitance in
+# the port nets' estimate, in place of the platform's 0.176 and 0.147. Beside
+# the packed output tracks the extraction gave the tready wires from buffer
+# to repeater up to 0.29 fF/um, and the sizing that aims at the estimate
+# stopped 32 to 61 ps short of it (runs/023, runs/024). Unset by default:
+# no build has been routed with it.
+# set_layer_rc with only a capacitance leaves the layer without resistance,
+# so each layer's resistance is taken again from the platform's setRC.tcl.
 proc eco_estimate {} {
+  if {[env_var_exists_and_non_empty RMC_ECO_WIRE_CAP]} {
+    set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set rc [read $channel]
+    close $channel
+    foreach layer {M6 M7} {
+      if {![regexp "set_layer_rc -layer $layer -resistance (\\S+)" $rc -> resistance]} {
+        utl::error FLW 1016 "No resistance of $layer in setRC.tcl."
+      }
+      set_layer_rc -layer $layer -resistance $resistance -capacitance $::env(RMC_ECO_WIRE_CAP)
+    }
+  }
   estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/eco_ports.spef
   foreach corner $::env(CORNERS) {
     set estimate $::env(RESULTS_DIR)/eco_estimate_$corner.spef
