@@ -218,10 +218,13 @@ spine's east end, under the revision's pin band (``runs/018``), and the
 revision's pins stand right above them. The revision's script now writes
 the output nets' route guides itself (M6 in the spine, M7 to the pin), and
 a trial build on the top of ``runs/022`` met 550 ps on the outputs by
-155.1 ps but missed 450 ps on ``m_axis_tready`` by 10.7 ps (``runs/023``);
-the revision has not been built on the final base. The partition's drop on
-the outline of run E is 0.934% on VDD and 0.850% on VSS (``runs/017``), and
-the top's 1.78% and 1.67% on the top of ``runs/023``.
+155.1 ps but missed 450 ps on ``m_axis_tready`` by 10.7 ps (``runs/023``).
+With the tready buffers in SLVT and twice the spacing on their wires, a
+build on the same top met the outputs by 154.7 ps and tready by 17.8 ps
+(``runs/024``); the revision has not been signed off on the final base.
+The partition's drop on the outline of run E is 0.934% on VDD and 0.850%
+on VSS (``runs/017``), and the top's 1.787% and 1.665% on the signed-off
+top of ``runs/024``.
 
 Cases that were worked through and found sound: the read window across the
 four banks for odd starts, row wraps and both record edges; throughput

@@ -39,8 +39,8 @@ Every port delay counts from the mean clock arrival at the unit's own port
 registers, not from the edge at the ``clk`` pin. Chip integration must
 balance its own launch and capture registers for these ports to that
 arrival, so that the insertion delay inside the unit is absorbed by the
-chip's tree. At SS that arrival is 544.8 ps after the edge at the ``clk``
-pin (``runs/023``, see "Figures"), so a chip register that drives
+chip's tree. At SS that arrival is 552.0 ps after the edge at the ``clk``
+pin (``runs/024``, see "Figures"), so a chip register that drives
 ``s_axis_tdata`` must be clocked that much later than the edge the chip
 delivers to ``clk``. The data may then reach the pin up to 450 ps after that
 arrival, which leaves 520 ps (after the 30 ps of uncertainty) to the west
@@ -164,7 +164,7 @@ generated into ``signoff/rmc_top.bumps.toml`` by ``scripts/bump_points.tcl``.
 The unit's share of the static drop is 3% of VDD, counted from the bumps:
 1.0% inside a partition and 2.0% at the top. The chip's own drop in the
 package and up to the bumps is not part of it. The unit draws an estimated
-718.7 mW at TT (``runs/023``), about 1 A at 0.7 V, nearly all of it in the
+718.8 mW at TT (``runs/024``), about 1 A at 0.7 V, nearly all of it in the
 SRAMs.
 
 The output-bus revision
@@ -196,12 +196,15 @@ met 550 ps by 155.1 ps (``runs/023``, an estimate).
 ``m_axis_tready`` needs more. In the base the tready inputs reach their
 logic a few um from the east pins, and hold repair padded them with
 buffers. From the north edge some 245 um of wire lie ahead of that logic.
-The revision removes the padding, puts a BUFx16f beside each tready pin and
-one more halfway down the east margin, and sizes the logic they feed up to
-four cells deep (``runs/020``). On that trial build the tready inputs
-missed 450 ps by 10.7 ps, because the M7 wires beside the packed output
-tracks carry more coupling than the estimate ahead of routing sees
-(``runs/023``); this is open. It adds no register and touches no clock
+The revision removes the padding, puts an SLVT BUFx16f beside each tready
+pin and one more halfway down the east margin, routes the wires between
+them with twice the M6 and M7 spacing, and sizes the logic they feed up to
+four cells deep (``runs/020``, ``runs/024``). Built so on the top of
+``runs/022``, the tready inputs met 450 ps by 17.8 ps; with RVT buffers and
+the layers' own spacing they had missed by 10.7 ps, because the M7 wires
+beside the packed output tracks carry more coupling than the estimate
+ahead of routing sees (``runs/023``). The revision on the final base has
+not been signed off. It adds no register and touches no clock
 cell, and the cells it adds and moves are counted against 5% of the base's
 routed cells (``signoff/rmc_top_eco.toml``).
 
@@ -285,11 +288,10 @@ database and the output folder.
 Figures
 -------
 
-The base top's figures come from ``runs/023`` (the top's flow of commit
-``606e954`` with the ECO stage of ``4f49d42``), its final layout and the
-sign-off and own checks that ran on it. The partition's come from
-``runs/022``, whose layout ``runs/023`` kept and whose figures equal run E's
-(``runs/017``).
+The base top's figures come from ``runs/024`` (the top's flow of commit
+``e709f05`` with its ECO stage), its final layout and the sign-off and own
+checks that ran on it. The partition's come from ``runs/022``, whose layout
+``runs/024`` kept and whose figures equal run E's (``runs/017``).
 
 .. list-table::
    :header-rows: 1
@@ -302,55 +304,55 @@ sign-off and own checks that ran on it. The partition's come from
    * - die of ``rmc_top``
      - 466.128 × 460.08 um
      - no
-     - ``runs/023``
+     - ``runs/024``
    * - die of ``rmc_bank``
      - 103.464 × 206.28 um
      - no
      - ``runs/022``
    * - mean ``clk`` arrival at the port registers
-     - 544.8 ps SS, 431.9 TT, 369.2 FF
+     - 552.0 ps SS, 434.5 TT, 369.4 FF
      - no
-     - ``runs/023``
+     - ``runs/024``
    * - insertion over all registers, flat (limit 595 ps)
-     - 591.3 ps SS, 409.8 FF
+     - 570.5 ps SS, 409.2 FF
      - yes
-     - ``runs/023``
+     - ``runs/024``
    * - skew over all registers, flat (limit 100 ps)
-     - 77.8 ps SS, 69.0 FF
+     - 71.2 ps SS, 76.8 FF
      - yes
-     - ``runs/023``
+     - ``runs/024``
    * - setup slack at SS in ``func``
-     - +29.7 ps
+     - +39.3 ps
      - yes
-     - ``runs/023``
+     - ``runs/024``
    * - hold slack at FF
-     - +9.7 ps
+     - +14.9 ps
      - yes
-     - ``runs/023``
+     - ``runs/024``
    * - ``m_axis_*`` at 550 ps output delay on the base layout
-     - met by 243.0 ps
+     - met by 249.8 ps
      - yes
-     - ``runs/023``
-   * - ``m_axis_*`` at 550 ps on the north edge (revision, trial build)
-     - outputs met by 155.1 ps, ``m_axis_tready`` missed by 10.7 ps
+     - ``runs/024``
+   * - ``m_axis_*`` at 550 ps on the north edge (revision, trial build on the top of ``runs/022``)
+     - outputs met by 154.7 ps, ``m_axis_tready`` met by 17.8 ps
      - yes
-     - ``runs/023``
+     - ``runs/024``
    * - static drop at the top, VDD and VSS (share 2.0%)
-     - 1.78%, 1.67%
+     - 1.787%, 1.665%
      - yes
-     - ``runs/023``
+     - ``runs/024``
    * - static drop in a partition, VDD and VSS (share 1.0%)
      - 0.934%, 0.850%
      - yes
      - ``runs/017``
    * - power at TT
-     - 718.7 mW
+     - 718.8 mW
      - yes
-     - ``runs/023``
+     - ``runs/024``
    * - scan chains 0 to 7, 8 and 9
      - 4,355, 3,627 and 182 flip-flops
      - no
-     - ``runs/023``
+     - ``runs/024``
 
 The mean arrivals are sign-off's figures (``clocks``), and the insertion
 and skew come from ``make check-clock-tree``. The ``m_axis_*`` margin comes
@@ -360,14 +362,11 @@ the floorplan checks.
 Limitations and open items
 --------------------------
 
-- The design is not ready for hand-off. The base top of ``runs/023``
-  fails sign-off DRC on 105 markers of one via rule (``V7.AUX.1``) at the
-  lower edge of the north partition row, where an M8 strap of the top's
-  grid ended 24 nm past the start of the partitions' M7 straps. The grid
-  is changed but the top has not been built on it.
-- The output-bus revision has not been built on the final base. Its trial
-  build meets 550 ps on the outputs but misses 450 ps on ``m_axis_tready``
-  by 10.7 ps (``runs/023``), so none of its views exists yet.
+- The base design (the partition and the top) has SIGNOFF PASS
+  (``runs/022``, ``runs/024``), and its views can be built with ``make
+  handoff``. The output-bus revision has not been signed off, so none of
+  its views exists yet, and release 1.0 has not been made.
+- Sign-off's DRC ran on 442 of the top's 2,209 windows.
 - The partition is about 50% over its planned 26,000 cells (``runs/001``).
 - In ``rmc_top_shift.sdc`` ``scan_en`` is held at 1. OpenSTA passes no clock
   through an ASAP7 ICG whose test enable is 1, so a timer that does the same

@@ -320,3 +320,33 @@ without macros. DRC is the router's marker count.
      - 0
      - --
      - ``023_clock_trim_rebuild.rst``
+   * - 024
+     - rmc_top
+     - rebuilt from the floorplan (M8 offset 1.7 um), ECO stage, SIGNOFF PASS with DRC
+     - +39.3
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 3,692
+     - ``024_m8_offset_rebuild.rst``
+   * - 024 trial A
+     - rmc_top_eco
+     - revision on the top of runs/022, tready buffers in SLVT
+     - +152.0 (outputs at 550 ps), -4.0 (tready at 450 ps)
+     - --
+     - +14.9
+     - --
+     - 0
+     - --
+     - ``024_m8_offset_rebuild.rst``
+   * - 024 trial B
+     - rmc_top_eco
+     - revision on the top of runs/022, tready buffers in SLVT, 0.064 um spacing on their wires
+     - +154.7 (outputs at 550 ps), +17.8 (tready at 450 ps)
+     - --
+     - +14.9
+     - --
+     - 0
+     - --
+     - ``024_m8_offset_rebuild.rst``

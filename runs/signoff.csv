@@ -23,16 +23,16 @@ rmc_top,bench_cycles,60949
 rmc_top,bench_idle_end_ns,44328.7
 rmc_top,bench_idle_start_ns,42328.7
 rmc_top,bench_samples_per_cycle,7.995
-rmc_top,cell_area_um2,3672.47
+rmc_top,cell_area_um2,3692.25
 rmc_top,core_area_um2,213457
 rmc_top,die_area_um2,214456
 rmc_top,excepted_endpoints,376
 rmc_top,exceptions,9
-rmc_top,hold_slack_ns,0.009653
+rmc_top,hold_slack_ns,0.014851
 rmc_top,max_delays_ns,1
 rmc_top,period_ns,1
-rmc_top,power_mw,718.726
-rmc_top,setup_slack_ns,0.02972
+rmc_top,power_mw,718.779
+rmc_top,setup_slack_ns,0.039301
 rmc_top,synth_cells,21120
 rmc_top,timed_endpoints,18770
-rmc_top,wire_length_um,371409
+rmc_top,wire_length_um,373019

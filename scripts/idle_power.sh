@@ -136,6 +136,17 @@ else
   ls -l "$BUSY_VCD" "$IDLE_VCD"
 fi
 
+# sta's read_vcd takes any word that starts with '#' for a time stamp, and
+# stops on a value change whose identifier starts with one (runs/024), so
+# such identifiers are renamed first.
+for window in busy idle; do
+  vcd_in=$BUSY_VCD
+  [ "$window" = idle ] && vcd_in=$IDLE_VCD
+  python3 scripts/vcd_ids.py "$vcd_in" "$OUT/${window}_sta.vcd" || fail "$window VCD could not be read, see above"
+done
+export BUSY_VCD=$OUT/busy_sta.vcd
+export IDLE_VCD=$OUT/idle_sta.vcd
+
 # Power of both windows at both corners, one sta each
 declare -A STA_PID STATUS VERDICT
 for corner in SS TT; do

@@ -10,10 +10,10 @@ and the register ring node, in ASAP7 at 1.0 GHz.
 
 ![rmc_top routed](doc/images/rmc_top_routed.png)
 
-The top's final layout of `runs/023` (flow of commit `606e954` with the ECO
-stage of `4f49d42`): eight
-partitions in two rows, the spine between them with the stream slices and
-control, the output slices at its east end (`make image-top STAGE=6_final`).
+The top's final layout of `runs/024` (flow of commit `e709f05`, its ECO
+stage included): eight partitions in two rows, the spine between them with
+the stream slices and control, the output slices at its east end
+(`make image-top STAGE=6_final`).
 
 The specification is in `doc/`: `plan.rst` (structure, arithmetic,
 floorplan, clocking, power, budgets), `interface.rst` (ports, registers,
@@ -22,38 +22,33 @@ each). Run records are in `runs/`, with `runs/runs.rst` as their index.
 
 ## Status
 
-The design is **not signed off**. The partition has SIGNOFF PASS. The top's
-last sign-off run (`runs/023`) passed 28 checks and failed only DRC, on
-105 markers of one via rule where the top's M8 straps meet the partitions'
-M7 straps; the power grid fix is committed but not yet built.
+Both levels of the base design have **SIGNOFF PASS**: the partition in
+`runs/022` and the top in `runs/024`. The output-bus revision
+`rmc_top_eco` has no verdict yet, so the design is not released and
+release 1.0 has not been made.
 
 The RTL is frozen at commit `03a49f3` (`doc/plan.rst`, "RTL freeze").
-Release 1.0 has not been made.
 
-The last run is `runs/023`. The top was built again from placement with its
-port buffers' supply pins tied (commit `a1c9e1c`) and from its clock tree
-stage with a trim of the `clk_regs` branch (commit `606e954`), then its ECO
-stage (commit `4f49d42`), at eight threads in this checkout. The partition
-of `runs/022` stands: its placement, rerun with the new supply check, gave
-a byte-identical database.
+The last run is `runs/024`. The top was built again from its floorplan with
+the M8 strap offset of commit `aae7c43`, then its ECO stage, at eight
+threads in this checkout (`make final-top` and `make eco-top`, flow of
+commit `e709f05`). The partition of `runs/022` stands.
 
 - `rmc_bank`: **SIGNOFF PASS** (28 passed, `runs/022`, flow of commit
   `89e0b6f`): setup +47.2 ps, hold +11.4 ps, die 103.464 x 206.28 um
-  (21,343 um2), 54.3% utilization. Every own check passes (`runs/023`).
-- `rmc_top`: **SIGNOFF FAIL** on `drc` alone (28 passed, `build/signoff/rmc_top`
-of `runs/023`): 105 markers of `V7.AUX.1` ("V7 must be inside M7 and M8")
-at y = 244.24 um, where the partitions' M7 straps start 24 nm inside the
-end of an M8 strap. Setup +29.7 ps at SS, hold +9.7 ps at FF, static drop
-1.785%, power 718.7 mW (estimates). Die 466.128 x 460.08 um (214,456 um2). Every own
-  check passes, among them skew and insertion at SS (77.8 ps and 591.3 ps),
-  which missed on the top of `runs/022`.
-- `rmc_top_eco`: not built on the final base. Built on the top of `runs/022`
-  with its output nets' route guides written by script, its outputs meet
-  550 ps by 155.1 ps, but `m_axis_tready` misses its 450 ps by 10.7 ps
-  (`runs/023`).
+  (21,343 um2), 54.3% utilization. Every own check passes (`runs/024`).
+- `rmc_top`: **SIGNOFF PASS** (29 passed, DRC among them, `runs/024`):
+  setup +39.3 ps at SS, hold +14.9 ps at FF, static drop 1.787% on VDD and
+  1.665% on VSS, power 718.8 mW (estimates). Die 466.128 x 460.08 um
+  (214,456 um2). Every own check passes.
+- `rmc_top_eco`: not signed off. Built on the top of `runs/022` with its
+  tready buffers in SLVT and double spacing on their wires, it meets 550 ps
+  on its outputs by 154.7 ps and 450 ps on `m_axis_tready` by 17.8 ps
+  (`runs/024`); these are now the script's defaults. Its build on this
+  run's top REVISION_STATUS
 - Hand-off views of the base top and the partition, with the pin orders,
-  were built from this layout (`make handoff`, 15 files); the revision's
-  have not been.
+  were built from this layout (`make handoff`); the revision's have not
+  been.
 - A single `make signoff` of both levels and the revision from a clean
   checkout has not been run: it takes longer than one working session at
   eight threads (below).
@@ -63,70 +58,63 @@ and cause.
 
 ## Targets and results
 
-Figures come from `runs/023` (the top's flow of commit `606e954` with the ECO
-stage of `4f49d42`, its sign-off in `build/signoff/rmc_top` and its own
-checks on that layout) unless another run is named. The partition's come
-from `runs/022` (flow of commit `89e0b6f`), whose layout `runs/023` kept.
+Figures come from `runs/024` (the top's flow of commit `e709f05` with its
+ECO stage, its sign-off in `build/signoff/rmc_top` and its own checks on
+that layout) unless another run is named. The partition's come from
+`runs/022` (flow of commit `89e0b6f`), whose layout `runs/024` kept.
 Layout figures rest on the SRAMs' typical-only timing views with a 10%
 derate, so they are estimates, as is power, in which each SRAM counts at
 its stated 6 or 1 mW.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | rmc_bank +47.2 ps; rmc_top +29.7 ps | `runs/022`, `runs/023` |
-| hold at FF, and in shift at every corner | 0 ps | rmc_bank +11.4 ps; rmc_top +9.7 ps at FF, +19.7 ps at TT, +15.1 ps at SS | `runs/022`, `runs/023` |
-| throughput, eight lanes | at least 7.95 samples per cycle | 7.995 | bench `test=workload`, `runs/023` |
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | rmc_bank +47.2 ps; rmc_top +39.3 ps | `runs/022`, `runs/024` |
+| hold at FF, and in shift at every corner | 0 ps | rmc_bank +11.4 ps; rmc_top +14.9 ps at FF, +25.3 ps at TT, +26.7 ps at SS | `runs/022`, `runs/024` |
+| throughput, eight lanes | at least 7.95 samples per cycle | 7.995 | bench `test=workload`, `runs/024` |
 | partition size | about 26,000 cells (limit 52,000) | 39,524 synthesized, 46,255 routed | `runs/001`, `runs/017` |
-| top size | about 14,000 cells (limit 28,000) | 21,120 synthesized, 27,313 placed cells | `runs/023` |
-| die area | rmc_bank 21,450 um2, rmc_top 216,000 um2 | rmc_bank 103.464 x 206.28 um (21,343 um2), rmc_top 466.128 x 460.08 um (214,456 um2) | `runs/022`, `runs/023` |
-| partition utilization | 54% on the final layout | 54.3% routed (floorplan check, band 53.2 to 54.8%) | `runs/022` |
-| read address to rotated output | at most 13 cycles | 10 stages to the FIFO, 11 to the port | `make check-depth`, `runs/023` |
+| top size | about 14,000 cells (limit 28,000) | 21,120 synthesized, 27,546 placed cells | `runs/024` |
+| die area | rmc_bank 21,450 um2, rmc_top 216,000 um2 | rmc_bank 103.464 x 206.28 um (21,343 um2), rmc_top 466.128 x 460.08 um (214,456 um2) | `runs/022`, `runs/024` |
+| partition utilization | 54% on the final layout | 54.3% routed (floorplan check, band 53.2 to 54.8%) | `runs/024` |
+| read address to rotated output | at most 13 cycles | 10 stages to the FIFO, 11 to the port | `make check-depth`, `runs/024` |
 | unit pin to partition port | at most 5 cycles | streams 2 each way, ring to cfg_in 4, cfg_out to ring 5 | `make check-depth`, `runs/004` |
-| channels between partitions | at most 12 um | 11.93 um | floorplan check, `runs/023` |
-| SLVT share | at most 32% | rmc_bank 23.9%, rmc_top 0.5% | `make check-vt-bank`, `check-vt-top`, `runs/023` |
+| channels between partitions | at most 12 um | 11.93 um | floorplan check, `runs/024` |
+| SLVT share | at most 32% | rmc_bank 23.9%, rmc_top 0.5% | `make check-vt-bank`, `check-vt-top`, `runs/024` |
 | line and branch coverage | 90% | rmc_top 99.1% and 98.6%; rmc_bank 99.3% and 98.4% | sign-off `coverage`, `runs/013`, `runs/017` |
 | mutants (all, control) | 26 of 30, 14 of 20 | rmc_top 27 and 20; rmc_bank 29 and 19, every survivor argued equivalent | sign-off `mutants`, `runs/013`, `runs/017` |
-| skew, insertion delay over all registers | 100 ps, 595 ps | 77.8 ps and 591.3 ps at SS, 69.0 and 409.8 ps at FF | `make check-clock-tree`, `runs/023` |
-| flat timing across the hierarchy | met | all six sessions pass: setup +29.7 ps, hold +9.7 ps at FF in func and +19.2 ps in shift | `make check-flat-timing`, `runs/023` |
-| the revision's 550 ps on the base's east edge | met | met by 243.0 ps | `make check-eco-budget`, `runs/023` |
-| slew over the flat design, partitions' cells included | 320 ps (the cells' Liberty limit) | met: worst 274.3 ps at SS and 218.5 ps at FF | `make check-flat-slew`, `runs/023` |
-| output-bus ECO at 550 ps on the north edge | met | outputs met by 155.1 ps, `m_axis_tready` (450 ps) **missed** by 10.7 ps, on a trial build on the top of `runs/022` | extracted, `runs/023` |
-| scan shift through every chain | every bit | every bit of all 4 partition chains and all 10 top chains (longest 4,355 flip-flops) | `make check-scan-bank`, `check-scan-top`, `runs/023` |
-| control outputs known after reset (four-state) | none unknown | none unknown | `make check-xreset`, `runs/023` |
-| static IR drop | 1.0% partition, 2.0% top | rmc_bank 0.934% VDD, 0.850% VSS; rmc_top 1.78% VDD, 1.67% VSS | sign-off `ir`, `runs/017`, `runs/023` |
-| slew, capacitance and fanout (sign-off `electrical`) | Liberty limits, fanout 32 | met at both levels | sign-off `electrical`, `runs/022`, `runs/023` |
-| clock slew | 60 ps at TT | rmc_bank 22.8 ps; rmc_top 32.0 ps | sign-off `clocks`, `runs/017`, `runs/023` |
-| idle power between frames | at most 15% of full load, at SS | 6.94% at SS (1.19% at TT) | `make check-idle-power`, `runs/023` |
-| routing, DRC, LVS | clean | no router marker at either level; rmc_bank routing, DRC and LVS pass; rmc_top routing and LVS pass, DRC **fails** on 105 markers of `V7.AUX.1` | sign-off `routing`, `drc`, `lvs`, `runs/022`, `runs/023` |
+| skew, insertion delay over all registers | 100 ps, 595 ps | 71.2 ps and 570.5 ps at SS, 76.8 and 409.2 ps at FF | `make check-clock-tree`, `runs/024` |
+| flat timing across the hierarchy | met | all six sessions pass: setup +18.9 ps, hold +11.3 ps at FF in func and +19.3 ps in shift | `make check-flat-timing`, `runs/024` |
+| the revision's 550 ps on the base's east edge | met | met by 249.8 ps | `make check-eco-budget`, `runs/024` |
+| slew over the flat design, partitions' cells included | 320 ps (the cells' Liberty limit) | met: worst 274.3 ps at SS and 221.0 ps at FF | `make check-flat-slew`, `runs/024` |
+| output-bus ECO at 550 ps on the north edge | met | REVISION_ROW | extracted, `runs/024` |
+| scan shift through every chain | every bit | every bit of all 4 partition chains and all 10 top chains (longest 4,355 flip-flops) | `make check-scan-bank`, `check-scan-top`, `runs/024` |
+| control outputs known after reset (four-state) | none unknown | none unknown | `make check-xreset`, `runs/024` |
+| static IR drop | 1.0% partition, 2.0% top | rmc_bank 0.934% VDD, 0.850% VSS; rmc_top 1.787% VDD, 1.665% VSS | sign-off `ir`, `runs/017`, `runs/024` |
+| slew, capacitance and fanout (sign-off `electrical`) | Liberty limits, fanout 32 | met at both levels | sign-off `electrical`, `runs/022`, `runs/024` |
+| clock slew | 60 ps at TT | rmc_bank 22.8 ps; rmc_top 27.4 ps | sign-off `clocks`, `runs/017`, `runs/024` |
+| idle power between frames | at most 15% of full load, at SS | 6.94% at SS (1.19% at TT) | `make check-idle-power`, `runs/024` |
+| routing, DRC, LVS | clean | no router marker at either level; routing, DRC and LVS pass at both levels | sign-off `routing`, `drc`, `lvs`, `runs/022`, `runs/024` |
 
 ## Open items
 
-- The top's DRC: 105 markers of `V7.AUX.1` at the lower edge of the north
-  partition row, where an M8 strap ended 24 nm past the start of the
-  partitions' M7 straps (`runs/023`). The M8 straps now start 0.3 um lower
-  (`flow/rmc_top/pdn.tcl`), which was checked on the floorplan only; the
-  top has to be built again from its floorplan and signed off. Sign-off's
-  DRC runs on 442 of the die's 2,209 windows, so other windows have not
-  been checked.
-- The output-bus revision: `m_axis_tready` misses 450 ps by 10.7 ps on the
-  trial build (`runs/023`). The tready wires run 228 um of M7 beside the
-  packed output tracks, with about 0.20 fF/um where the estimate before
-  routing counts 0.147, so the sizing that the script does ahead of routing
-  stops short. Sizing to a wider margin and moving the repeater into the
-  spine did not help. A build with a double-spacing rule on the tready wires
-  (`RMC_ECO_TREADY_SPACING=0.064`) was killed for memory while the top's
-  sign-off ran and has no result. The revision has then to be built on the
-  final base and signed off (`signoff/rmc_top_eco.toml`), with its own
-  checks and hand-off views, before release 1.0.
+- The output-bus revision: it has to be built on this run's top, signed
+  off (`signoff/rmc_top_eco.toml`) and put through its own checks
+  (`make own-checks-eco`) and hand-off views, and then release 1.0 made.
+  REVISION_OPEN
+- Sign-off's DRC runs on 442 of the top's 2,209 windows, so the other
+  windows have not been checked.
 - A clean `make signoff` of both levels and the revision takes longer than
   one working session at eight threads: the partition takes 64 minutes and
   its views 8, the top about two hours and its ECO stage one to one and a
   half, the top's sign-off some 90 minutes with DRC at ten jobs, and the
-  revision about two hours before its own sign-off. The figures above come
-  from runs made in steps over two sessions.
-- Insertion delay meets 595 ps by 3.7 ps at SS; the latest register is an
-  SRAM clock pin inside `u_bank_5`, so the margin is set by where the
-  partitions' trees sit on the top's.
+  revision about two hours before its own sign-off. Since make works from
+  file dates, a stopped `make signoff` goes on from the last stage it
+  finished. The figures above come from runs made in steps over several
+  sessions.
+- `make check-idle-power` first failed on this run's layout with 'Error:
+  stoll' in sta: its VCD reader takes any word that starts with '#' for a
+  time stamp, and the simulator had given a bench variable the identifier
+  `#K&`. The check now renames such identifiers (`scripts/vcd_ids.py`,
+  tested in `tests/test_vcd_ids.py`) and passes (`runs/024`).
 - Mutants: 3 of 30 survive at the top and 1 of 30 and 1 of 20 in the
   partition. Each is argued equivalent at the ports in `runs/013`, backed by
   36 hashed bench runs; none is proved, and sign-off has no way to list one.
