@@ -152,7 +152,22 @@ Two ideas were judged on estimates only and not kept:
   stopped on parasitics that no longer matched the netlist (EST-0104). The
   code was not committed.
 
-REVISION_SECTION
+The revision on this run's top
+------------------------------
+
+``make eco-revision NUM_CORES=6`` started on this run's final top at 01:30
+with the new defaults, beside the top's sign-off. Its estimates before
+routing::
+
+    [INFO FLW-0998] 24 buffers removed from 8 m_axis_tready inputs.
+    [INFO FLW-1000] 8 m_axis_tready inputs buffered with BUFx16f_ASAP7_75t_SL at the north edge; repeaters on each: 1.
+    [INFO FLW-1015] 16 tready wires keep 0.064 um on M6 and M7.
+    north edge, drivers as in the base: tready setup +16.9 ps, hold +49.9 ps
+    north edge, drivers sized:          tready setup +50.2 ps
+    [INFO FLW-0996] ECO: 16 cells added, 112 moved, 103 resized in place, 24 removed; 0.46% of the base's 27546 cells added or moved; 360 port nets and 340 others to route.
+
+It had not finished its detailed routing when this record was written, so
+it has no extracted result and no sign-off.
 
 These figures rest on the SRAMs' typical-only views, so they are
 estimates.
