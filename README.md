@@ -164,8 +164,8 @@ own; the first run's log is kept as `build/ci/function_*.first.log`.
 
 CI aims at 20 minutes. It does not place the top, and runs the partition's
 bench checks and the selftests beside the flow. A trial on a clean clone of
-commit `aae7c43` with an empty HOME passed all 12 steps in 23 minutes on an
-otherwise idle machine.
+commit `1f2ecad` with an empty HOME passed all 12 steps in 21 minutes, on a
+machine that was routing and checking the top at the same time.
 
 `build/` is where every run writes. It is best made a link to a cache folder
 outside the checkout.
