@@ -203,8 +203,10 @@ four cells deep (``runs/020``, ``runs/024``). Built so on the top of
 ``runs/022``, the tready inputs met 450 ps by 17.8 ps; with RVT buffers and
 the layers' own spacing they had missed by 10.7 ps, because the M7 wires
 beside the packed output tracks carry more coupling than the estimate
-ahead of routing sees (``runs/023``). The revision on the final base has
-not been signed off. It adds no register and touches no clock
+ahead of routing sees (``runs/023``). Built on the final base, the
+revision meets the outputs by 151.4 ps and tready by 5.1 ps in the
+project's own timing of its extraction (``runs/024``); it has not been
+signed off. It adds no register and touches no clock
 cell, and the cells it adds and moves are counted against 5% of the base's
 routed cells (``signoff/rmc_top_eco.toml``).
 
@@ -333,8 +335,8 @@ checks that ran on it. The partition's come from ``runs/022``, whose layout
      - met by 249.8 ps
      - yes
      - ``runs/024``
-   * - ``m_axis_*`` at 550 ps on the north edge (revision, trial build on the top of ``runs/022``)
-     - outputs met by 154.7 ps, ``m_axis_tready`` met by 17.8 ps
+   * - ``m_axis_*`` at 550 ps on the north edge (revision on the final base, not signed off)
+     - outputs met by 151.4 ps, ``m_axis_tready`` met by 5.1 ps
      - yes
      - ``runs/024``
    * - static drop at the top, VDD and VSS (share 2.0%)

@@ -166,8 +166,24 @@ routing::
     north edge, drivers sized:          tready setup +50.2 ps
     [INFO FLW-0996] ECO: 16 cells added, 112 moved, 103 resized in place, 24 removed; 0.46% of the base's 27546 cells added or moved; 360 port nets and 340 others to route.
 
-It had not finished its detailed routing when this record was written, so
-it has no extracted result and no sign-off.
+Detailed routing took 90 minutes to no marker, and the final stages ended
+at 03:23. Timed with its own extraction and the revision's SDC at SS, in a
+session of the project's own (not sign-off)::
+
+    outputs: setup +151.4 ps, hold +98.9 ps
+    tready:  setup +5.1 ps,   hold +61.1 ps
+    whole top: setup +5.1 ps, hold +10.9 ps
+
+    m_axis_tready[5] (in)                                     1041.2
+    eco_buffer_m_axis_tready_511939/Y    BUFx16f SLVT   22.3   1063.5
+    eco_buffer_m_axis_tready_5_111947/A  slew 100.6     32.8   1096.3   (wire)
+    eco_buffer_m_axis_tready_5_111947/Y  BUFx16f SLVT   38.1   1134.4
+    u_slice/_601_/B                      slew 154.8     50.3   1184.8   (wire)
+    _601_ NOR2x2 32.8, _602_ AND3x2 (29 loads) 88.2, place5072 BUFx5 72.5, two gates to skid_data[5]/D  1442.2
+
+The tready path on this top ends in a different slice register from the
+trial's, behind an AND3x2 with 29 loads, and keeps 5.1 ps. The revision's
+sign-off, own checks and views have not run on it.
 
 These figures rest on the SRAMs' typical-only views, so they are
 estimates.

@@ -350,3 +350,13 @@ without macros. DRC is the router's marker count.
      - 0
      - --
      - ``024_m8_offset_rebuild.rst``
+   * - 024 revision
+     - rmc_top_eco
+     - revision on the final top of runs/024 (SLVT tready buffers, 0.064 um spacing); not signed off
+     - +151.4 (outputs at 550 ps), +5.1 (tready at 450 ps)
+     - --
+     - +10.9
+     - --
+     - 0
+     - --
+     - ``024_m8_offset_rebuild.rst``

@@ -44,8 +44,11 @@ commit `e709f05`). The partition of `runs/022` stands.
 - `rmc_top_eco`: not signed off. Built on the top of `runs/022` with its
   tready buffers in SLVT and double spacing on their wires, it meets 550 ps
   on its outputs by 154.7 ps and 450 ps on `m_axis_tready` by 17.8 ps
-  (`runs/024`); these are now the script's defaults. Its build on this
-  run's top was started and has no result yet.
+  (`runs/024`); these are now the script's defaults. Built so on this
+  run's signed-off top (`make eco-revision`), it routed with no marker and
+  meets the outputs by 151.4 ps and tready by 5.1 ps in the project's own
+  timing of its extraction, with 0.46% of the base's cells added or moved
+  (limit 5%). Its sign-off, own checks and views have not run.
 - Hand-off views of the base top and the partition, with the pin orders,
   were built from this layout (`make handoff`); the revision's have not
   been.
@@ -85,7 +88,7 @@ its stated 6 or 1 mW.
 | flat timing across the hierarchy | met | all six sessions pass: setup +18.9 ps, hold +11.3 ps at FF in func and +19.3 ps in shift | `make check-flat-timing`, `runs/024` |
 | the revision's 550 ps on the base's east edge | met | met by 249.8 ps | `make check-eco-budget`, `runs/024` |
 | slew over the flat design, partitions' cells included | 320 ps (the cells' Liberty limit) | met: worst 274.3 ps at SS and 221.0 ps at FF | `make check-flat-slew`, `runs/024` |
-| output-bus ECO at 550 ps on the north edge | met | on a build on the top of `runs/022`: outputs met by 154.7 ps, `m_axis_tready` (450 ps) met by 17.8 ps; not yet built and signed off on the final base | extracted, `runs/024` |
+| output-bus ECO at 550 ps on the north edge | met | on the final base: outputs met by 151.4 ps, `m_axis_tready` (450 ps) met by 5.1 ps, 0.46% of cells added or moved; not yet signed off | extracted, `runs/024` |
 | scan shift through every chain | every bit | every bit of all 4 partition chains and all 10 top chains (longest 4,355 flip-flops) | `make check-scan-bank`, `check-scan-top`, `runs/024` |
 | control outputs known after reset (four-state) | none unknown | none unknown | `make check-xreset`, `runs/024` |
 | static IR drop | 1.0% partition, 2.0% top | rmc_bank 0.934% VDD, 0.850% VSS; rmc_top 1.787% VDD, 1.665% VSS | sign-off `ir`, `runs/017`, `runs/024` |
@@ -99,9 +102,10 @@ its stated 6 or 1 mW.
 - The output-bus revision: it has to be built on this run's top, signed
   off (`signoff/rmc_top_eco.toml`) and put through its own checks
   (`make own-checks-eco`) and hand-off views, and then release 1.0 made.
-  The tready inputs, which missed 450 ps by 10.7 ps in `runs/023`, met it
-  by 17.8 ps on a build on the top of `runs/022` with SLVT buffers and
-  twice the spacing on their wires (`runs/024`).
+  The tready inputs, which missed 450 ps by 10.7 ps in `runs/023`, meet it
+  by 5.1 ps on the revision built on the final base with SLVT buffers and
+  twice the spacing on their wires (`runs/024`), so little margin is left
+  for sign-off's own timing of it.
 - Sign-off's DRC runs on 442 of the top's 2,209 windows, so the other
   windows have not been checked.
 - A clean `make signoff` of both levels and the revision takes longer than
