@@ -182,8 +182,21 @@ session of the project's own (not sign-off)::
     _601_ NOR2x2 32.8, _602_ AND3x2 (29 loads) 88.2, place5072 BUFx5 72.5, two gates to skid_data[5]/D  1442.2
 
 The tready path on this top ends in a different slice register from the
-trial's, behind an AND3x2 with 29 loads, and keeps 5.1 ps. The revision's
-sign-off, own checks and views have not run on it.
+trial's, behind an AND3x2 with 29 loads, and keeps 5.1 ps.
+
+Sign-off's timing alone then ran on it
+(``signoff run signoff/rmc_top_eco.toml -j 6 --only slack``, in
+``build/signoff/rmc_top_eco_slack``, two minutes)::
+
+    PASS  slack        30 of 30 items passed, 123 s
+    SIGNOFF PARTIAL rmc_top_eco (not signed off): 1 passed; not run: lock, design, bench, ...
+    setup/func/SS         +0.4 ps   m_axis_tready[5] to u_out_edge_5/u_slice/skid_data[5]/D
+    output_setup/func/SS  +156.1 ps u_out_edge_7/u_slice/m_data[29] to m_axis_tdata[253]
+    hold/func/FF          +14.0 ps
+
+Sign-off reads the same tready path 4.7 ps slower than the project's
+session, which leaves it 0.4 ps. The revision's full sign-off, own checks
+and views have not run on it.
 
 These figures rest on the SRAMs' typical-only views, so they are
 estimates.

@@ -48,7 +48,9 @@ commit `e709f05`). The partition of `runs/022` stands.
   run's signed-off top (`make eco-revision`), it routed with no marker and
   meets the outputs by 151.4 ps and tready by 5.1 ps in the project's own
   timing of its extraction, with 0.46% of the base's cells added or moved
-  (limit 5%). Its sign-off, own checks and views have not run.
+  (limit 5%). Sign-off's timing alone (`--only slack`) passes all 30 items,
+  with tready at +0.4 ps, outputs at +156.1 ps and hold at +14.0 ps. Its
+  full sign-off, own checks and views have not run.
 - Hand-off views of the base top and the partition, with the pin orders,
   were built from this layout (`make handoff`); the revision's have not
   been.
@@ -104,8 +106,8 @@ its stated 6 or 1 mW.
   (`make own-checks-eco`) and hand-off views, and then release 1.0 made.
   The tready inputs, which missed 450 ps by 10.7 ps in `runs/023`, meet it
   by 5.1 ps on the revision built on the final base with SLVT buffers and
-  twice the spacing on their wires (`runs/024`), so little margin is left
-  for sign-off's own timing of it.
+  twice the spacing on their wires (`runs/024`), and by 0.4 ps in
+  sign-off's timing, so nothing is left to spare.
 - Sign-off's DRC runs on 442 of the top's 2,209 windows, so the other
   windows have not been checked.
 - A clean `make signoff` of both levels and the revision takes longer than
