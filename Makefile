@@ -276,16 +276,25 @@ early-top:
 # are fixed, since the placer and router give the same layout only at the
 # same count. The partition's sign-off runs beside the top's flow, and the
 # revision's flow beside the top's sign-off.
+# The revision is built at six threads, the count at which its layout was
+# closed (runs/024), and its sign-off runs beside its own checks.
+# SIGNOFF_FLAGS=--release (make release) applies the release bars.
 FLOW_THREADS = 8
+ECO_THREADS = 6
 BANK_SIGNOFF_JOBS = 6
 TOP_SIGNOFF_JOBS = 6
-.PHONY: signoff
+ECO_SIGNOFF_JOBS = 12
+SIGNOFF_FLAGS ?=
+.PHONY: signoff release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
 signoff:
 	$(MAKE) final-bank NUM_CORES=$(FLOW_THREADS)
 	$(MAKE) abstract-bank BANK_ABSTRACT_SOURCE=6_final NUM_CORES=$(FLOW_THREADS)
 	mkdir -p $(BUILD)/signoff
-	rm -f $(BUILD)/signoff/rmc_bank.status $(BUILD)/signoff/eco_revision.status
-	(signoff run signoff/rmc_bank.toml -j $(BANK_SIGNOFF_JOBS) --out $(BUILD)/signoff/rmc_bank \
+	rm -f $(BUILD)/signoff/rmc_bank.status $(BUILD)/signoff/eco_revision.status $(BUILD)/signoff/own_checks_eco.status
+	(signoff run signoff/rmc_bank.toml -j $(BANK_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rmc_bank \
 		> $(BUILD)/signoff/rmc_bank.log 2>&1; echo $$? > $(BUILD)/signoff/rmc_bank.status) & \
 	status=0; \
 	$(MAKE) final-top NUM_CORES=$(FLOW_THREADS) && \
@@ -294,15 +303,20 @@ signoff:
 	tail -n 40 $(BUILD)/signoff/rmc_bank.log; \
 	test "$$(cat $(BUILD)/signoff/rmc_bank.status 2>/dev/null)" = 0 || status=1; \
 	if [ $$status -eq 0 ]; then \
-		($(MAKE) eco-revision NUM_CORES=$(FLOW_THREADS) > $(BUILD)/signoff/eco_revision.log 2>&1; \
+		($(MAKE) eco-revision NUM_CORES=$(ECO_THREADS) > $(BUILD)/signoff/eco_revision.log 2>&1; \
 			echo $$? > $(BUILD)/signoff/eco_revision.status) & \
-		signoff run signoff/rmc_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/rmc_top || status=1; \
+		signoff run signoff/rmc_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rmc_top || status=1; \
 		$(MAKE) own-checks || status=1; \
 		wait; \
 		tail -n 40 $(BUILD)/signoff/eco_revision.log; \
 		if test "$$(cat $(BUILD)/signoff/eco_revision.status 2>/dev/null)" = 0; then \
-			signoff run signoff/rmc_top_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rmc_top_eco || status=1; \
-			$(MAKE) own-checks-eco || status=1; \
+			($(MAKE) own-checks-eco > $(BUILD)/signoff/own_checks_eco.log 2>&1; \
+				echo $$? > $(BUILD)/signoff/own_checks_eco.status) & \
+			signoff run signoff/rmc_top_eco.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+				--out $(BUILD)/signoff/rmc_top_eco || status=1; \
+			wait; \
+			cat $(BUILD)/signoff/own_checks_eco.log; \
+			test "$$(cat $(BUILD)/signoff/own_checks_eco.status 2>/dev/null)" = 0 || status=1; \
 		else \
 			status=1; \
 		fi; \

@@ -82,3 +82,10 @@ check-flat-slew-eco:
 check-idle-power-eco:
 	TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/rmc_top_eco.sdc \
 		$(MAKE) --no-print-directory check-idle-power IDLE_POWER_OUT=$(BUILD)/power_eco
+
+# Picture of the revision's routed layout, as image-top draws the base
+.PHONY: image-eco
+image-eco:
+	ODB=$(ECO_RESULTS)/$(ECO_STAGE).odb DUMP=$(ECO_WORK)/$(ECO_STAGE).txt $(OPENROAD) scripts/layout_dump.tcl
+	klayout -zz -r scripts/layout_image.py -rd dump=$(ECO_WORK)/$(ECO_STAGE).txt \
+		-rd out=$(ECO_WORK)/$(ECO_STAGE).png -rd width=800
