@@ -360,3 +360,23 @@ without macros. DRC is the router's marker count.
      - 0
      - --
      - ``024_m8_offset_rebuild.rst``
+   * - 025 bank release
+     - rmc_bank
+     - sign-off with the release bars on the partition of runs/022: SIGNOFF PASS
+     - +47.2
+     - 0
+     - +11.4
+     - --
+     - 0
+     - --
+     - ``025_revision_checks.rst``
+   * - 025 revision checks
+     - rmc_top_eco
+     - own checks on the revision of runs/024 (flat timing +0.4 ps at 550 ps and 450 ps); its full sign-off cut off by a machine change
+     - +0.4 (tready at 450 ps)
+     - --
+     - +11.3
+     - --
+     - 0
+     - --
+     - ``025_revision_checks.rst``
