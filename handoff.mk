@@ -1,7 +1,7 @@
 # Hand-off to chip integration
 
 HANDOFF_OUT ?= $(BUILD)/handoff
-HANDOFF_REVISIONS ?= rmc_top
+HANDOFF_REVISIONS ?= rmc_top rmc_top_eco
 HANDOFF_CELL = rmc_top
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift

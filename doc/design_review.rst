@@ -221,7 +221,11 @@ a trial build on the top of ``runs/022`` met 550 ps on the outputs by
 155.1 ps but missed 450 ps on ``m_axis_tready`` by 10.7 ps (``runs/023``).
 With the tready buffers in SLVT and twice the spacing on their wires, a
 build on the same top met the outputs by 154.7 ps and tready by 17.8 ps
-(``runs/024``); the revision has not been signed off on the final base.
+(``runs/024``). Built on the final base from a clean checkout
+(``runs/027``), sign-off's timing meets the outputs by 156.1 ps and tready
+by 0.4 ps, and every check of its sign-off with the release bars passes but
+``record`` (no row of its figures then in ``runs/signoff.csv``); DR6
+stays open until a full run on the recorded rows passes.
 The partition's drop on the outline of run E is 0.934% on VDD and 0.850%
 on VSS (``runs/017``), and the top's 1.787% and 1.665% on the signed-off
 top of ``runs/024``.

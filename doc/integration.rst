@@ -205,8 +205,11 @@ the layers' own spacing they had missed by 10.7 ps, because the M7 wires
 beside the packed output tracks carry more coupling than the estimate
 ahead of routing sees (``runs/023``). Built on the final base, the
 revision meets the outputs by 151.4 ps and tready by 5.1 ps in the
-project's own timing of its extraction (``runs/024``); it has not been
-signed off. It adds no register and touches no clock
+project's own timing of its extraction (``runs/024``). Sign-off with the
+release bars, from a clean checkout (``runs/027``), reads the outputs at
++156.1 ps and tready at +0.4 ps, and passes every check but ``record``,
+for which ``runs/signoff.csv`` then had no row; a full run on the rows now
+recorded has not been made, so the revision is not yet signed off. It adds no register and touches no clock
 cell, and the cells it adds and moves are counted against 5% of the base's
 routed cells (``signoff/rmc_top_eco.toml``).
 
@@ -273,12 +276,12 @@ LEF, every Liberty view, whose pins must match the LEF's signal pins, and
 each mode's SDC with the SPEF on the linked netlist, with any warning counted
 as a failure. It then writes ``MANIFEST`` with each file's size and sha256.
 The target fails when a database, a view or a read-back is missing, empty or
-wrong. The database paths can be set, as in this example, which adds the
-revision:
+wrong. It builds both revisions by default; ``HANDOFF_REVISIONS`` chooses
+among them, as in this example, which builds the base alone:
 
 .. code-block:: sh
 
-   make handoff HANDOFF_REVISIONS="rmc_top rmc_top_eco"
+   make handoff HANDOFF_REVISIONS=rmc_top
 
 ``HANDOFF_DB_rmc_top_eco`` defaults to
 ``build/rmc_top_eco/results/asap7/rmc_top/base/6_final.odb`` and
@@ -293,7 +296,11 @@ Figures
 The base top's figures come from ``runs/024`` (the top's flow of commit
 ``e709f05`` with its ECO stage), its final layout and the sign-off and own
 checks that ran on it. The partition's come from ``runs/022``, whose layout
-``runs/024`` kept and whose figures equal run E's (``runs/017``).
+``runs/024`` kept and whose figures equal run E's (``runs/017``). The
+release runs ``runs/026`` and ``runs/027`` rebuilt both layouts from a
+clean checkout of the flow of commit ``5d721d4``: the partition's
+databases came out the same at every stage, and the top's routing and ECO
+logs the same, pass for pass.
 
 .. list-table::
    :header-rows: 1
@@ -335,10 +342,14 @@ checks that ran on it. The partition's come from ``runs/022``, whose layout
      - met by 249.8 ps
      - yes
      - ``runs/024``
-   * - ``m_axis_*`` at 550 ps on the north edge (revision on the final base, not signed off)
-     - outputs met by 151.4 ps, ``m_axis_tready`` met by 5.1 ps
+   * - ``m_axis_*`` at 550 ps on the north edge (revision, sign-off's timing)
+     - outputs met by 156.1 ps, ``m_axis_tready`` (450 ps) met by 0.4 ps
      - yes
-     - ``runs/024``
+     - ``runs/027``
+   * - cells of the base added or moved by the revision (goal 5%)
+     - 0.46% of 27,546
+     - no
+     - ``runs/027``
    * - static drop at the top, VDD and VSS (share 2.0%)
      - 1.787%, 1.665%
      - yes
@@ -364,11 +375,16 @@ the floorplan checks.
 Limitations and open items
 --------------------------
 
-- The base design (the partition and the top) has SIGNOFF PASS
-  (``runs/022``, ``runs/024``), and its views can be built with ``make
-  handoff``. The output-bus revision has not been signed off, so none of
-  its views exists yet, and release 1.0 has not been made.
-- Sign-off's DRC ran on 442 of the top's 2,209 windows.
+- The base design (the partition and the top) has SIGNOFF PASS with the
+  release bars from a clean checkout (``runs/026``, ``runs/027``). The
+  output-bus revision failed only ``record`` in ``runs/027`` (no row of its
+  figures in ``runs/signoff.csv``); its rows are now recorded, and the full
+  run that would read them has not been made, so it is not signed off and
+  release 1.0 has not been made. ``make handoff`` built and read back the
+  views of both revisions from the layouts of ``runs/027``.
+- Sign-off's DRC ran on 442 of the top's 2,209 windows and of the
+  revision's, and on 47 of the partition's 231 (four more draws of the
+  partition's passed, ``runs/027``).
 - The partition is about 50% over its planned 26,000 cells (``runs/001``).
 - In ``rmc_top_shift.sdc`` ``scan_en`` is held at 1. OpenSTA passes no clock
   through an ASAP7 ICG whose test enable is 1, so a timer that does the same

@@ -380,3 +380,73 @@ without macros. DRC is the router's marker count.
      - 0
      - --
      - ``025_revision_checks.rst``
+   * - 026 release
+     - rmc_bank
+     - ``make release`` from a clean clone of ``5d721d4``: SIGNOFF PASS with the release bars
+     - +47.2
+     - 0
+     - +11.4
+     - --
+     - 0
+     - --
+     - ``026_release_run.rst``
+   * - 026 release
+     - rmc_top
+     - ``make release`` from the same clone: ECO stage as in runs/024 line for line, SIGNOFF PASS with the release bars (its report's figures lost with the machine)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - ``026_release_run.rst``
+   * - 026 release
+     - rmc_top_eco
+     - revision built at six threads; its sign-off and own checks cut off by a machine change
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``026_release_run.rst``
+   * - 027 release
+     - rmc_bank
+     - ``make release`` from a clean clone of ``1d60410`` (flow of ``5d721d4``): SIGNOFF PASS with the release bars, every stage's database as in 026
+     - +47.2
+     - 0
+     - +11.4
+     - --
+     - 0
+     - 5,541.7
+     - ``027_release_run.rst``
+   * - 027 drc draws
+     - rmc_bank
+     - sign-off's DRC alone with seeds 1 to 4 (four more draws of 47 of 231 windows): each passes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``027_release_run.rst``
+   * - 027 release
+     - rmc_top
+     - the same clean run: ECO stage as in 024 and 026, SIGNOFF PASS with the release bars, every own check passes
+     - +39.3
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 3,692.3
+     - ``027_release_run.rst``
+   * - 027 release
+     - rmc_top_eco
+     - revision at six threads, sign-off with the release bars: SIGNOFF FAIL on ``record`` alone (no row in ``runs/signoff.csv``), 30 passed; rows then recorded by ``--record --only``
+     - +0.4 (tready at 450 ps), +156.1 (outputs at 550 ps)
+     - 0
+     - +14.0
+     - --
+     - 0
+     - 3,702.1
+     - ``027_release_run.rst``

@@ -36,3 +36,23 @@ rmc_top,setup_slack_ns,0.039301
 rmc_top,synth_cells,21120
 rmc_top,timed_endpoints,18770
 rmc_top,wire_length_um,373019
+rmc_top_eco,bench_busy_end_ns,40532.5
+rmc_top_eco,bench_busy_start_ns,16142.5
+rmc_top_eco,bench_cycles,60949
+rmc_top_eco,bench_idle_end_ns,44328.7
+rmc_top_eco,bench_idle_start_ns,42328.7
+rmc_top_eco,bench_samples_per_cycle,7.995
+rmc_top_eco,cell_area_um2,3702.07
+rmc_top_eco,core_area_um2,213457
+rmc_top_eco,die_area_um2,214456
+rmc_top_eco,eco_changed_pct,0.464677
+rmc_top_eco,excepted_endpoints,376
+rmc_top_eco,exceptions,9
+rmc_top_eco,hold_slack_ns,0.014021
+rmc_top_eco,max_delays_ns,1
+rmc_top_eco,period_ns,1
+rmc_top_eco,power_mw,719.434
+rmc_top_eco,setup_slack_ns,0.000446
+rmc_top_eco,synth_cells,21120
+rmc_top_eco,timed_endpoints,18770
+rmc_top_eco,wire_length_um,449530
