@@ -1,7 +1,6 @@
 # Output-bus revision rmc_top_eco, built by flow/rmc_top_eco/eco.tcl on a
 # copy of the base's routed top in a work folder of its own. The base's
-# results are only read, so this target never rebuilds them: run final-top
-# and eco-top first.
+# results are only read.
 
 ECO_WORK ?= $(BUILD)/rmc_top_eco
 ECO_RESULTS = $(ECO_WORK)/results/asap7/rmc_top/base
@@ -10,20 +9,15 @@ ECO_BASE_SPEF ?= $(basename $(ECO_BASE_ODB)).spef
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/rmc_top_eco/config.mk WORK_HOME=$(ECO_WORK) \
 	BANK_ABSTRACT=$(BANK_ABSTRACT)
 
-.PHONY: eco-revision eco-revision-copy
+# The revision's stage (revision in flow.mk, make eco-revision) copies the
+# base's final top here and runs flow/rmc_top_eco/eco.tcl on the copy.
+.PHONY: eco-revision-copy
 eco-revision-copy:
+	test -f $(ECO_BASE_ODB) && test -f $(ECO_BASE_SPEF)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE_ODB) $(ECO_RESULTS)/base.odb
 	cp $(ECO_BASE_SPEF) $(ECO_RESULTS)/base.spef
-
-eco-revision:
-	test -f $(ECO_BASE_ODB) && test -f $(ECO_BASE_SPEF)
-	$(MAKE) --no-print-directory eco-revision-copy
-	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rmc_top_eco/eco.tcl ODB_FILE=$(ECO_RESULTS)/base.odb \
-		ECO_SPEF=$(ECO_RESULTS)/base.spef ECO_OUT=$(ECO_RESULTS)/5_route.odb RUN_LOG_NAME_STEM=eco
-	$(ECO_ORFS) do-finish
-	$(ECO_ORFS) do-gds
 
 # The script up to its timing estimates, on a copy of any routed top
 # (ECO_BASE_ODB), in a work folder of its own; it writes no database
@@ -59,8 +53,8 @@ ECO_CHECK_VARS = FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_R
 ECO_OWN_CHECKS = check-xreset check-depth check-vt-eco check-scan-eco check-flat-timing-eco \
 	check-clock-tree-eco check-flat-slew-eco check-idle-power-eco
 
-.PHONY: own-checks-eco check-vt-eco check-scan-eco check-clock-tree-eco check-flat-slew-eco check-idle-power-eco
-own-checks-eco:
+.PHONY: own-checks-eco-run check-vt-eco check-scan-eco check-clock-tree-eco check-flat-slew-eco check-idle-power-eco
+own-checks-eco-run:
 	status=0; \
 	for check in $(ECO_OWN_CHECKS); do \
 		$(MAKE) $$check || status=1; \

@@ -34,9 +34,10 @@ handoff_require = for file in $(1); do \
 handoff_session = $(ORFS) DESIGN_CONFIG=$(1) WORK_HOME=$(2) BANK_ABSTRACT=$(HANDOFF_BANK_VIEWS) \
 	run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/$(3) $(4)
 
-.PHONY: handoff handoff-bank pin-orders selftest-pin-order
+.PHONY: handoff-views handoff-bank pin-orders selftest-pin-order
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) handoff-bank pin-orders
+# Stage handoff (flow.mk, make handoff) runs this once its inputs change
+handoff-views: $(addprefix handoff-,$(HANDOFF_REVISIONS)) handoff-bank pin-orders
 	rm -f $(HANDOFF_OUT)/MANIFEST
 	cd $(HANDOFF_OUT) && $(call handoff_require,$(HANDOFF_FILES))
 	cd $(HANDOFF_OUT) && { \

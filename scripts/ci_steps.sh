@@ -71,8 +71,8 @@ step model-test make model-test
 step flow-bank make place-bank NUM_CORES=8
 step floorplan-bank make check-floorplan-bank
 step early-bank make early-bank
-step views-bank make abstract-bank NUM_CORES=8
-step synth-top make synth-top NUM_CORES=8
+step views-bank make abstract-bank NUM_CORES=8 BANK_ABSTRACT_SOURCE=3_place
+step synth-top make synth-top NUM_CORES=8 BANK_ABSTRACT_SOURCE=3_place
 step early-top make early-top STAGE=1_synth
 step xreset make check-xreset
 # The top is not placed here, and its SLVT share is judged on the final layout
