@@ -77,9 +77,19 @@ check-idle-power-eco:
 	TOP_NETLIST=$(ECO_RESULTS)/6_final.v TOP_SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/rmc_top_eco.sdc \
 		$(MAKE) --no-print-directory check-idle-power IDLE_POWER_OUT=$(BUILD)/power_eco
 
-# Picture of the revision's routed layout, as image-top draws the base
+# Pictures of what the revision changed against its base: the whole die,
+# and the north-east corner with the m_axis_* pins and the routes into them.
+# The corner's window (x0,y0,x1,y1 in um) reaches a um past the die's north
+# and east edges, so that the pins stand on the drawn edge and not on the
+# picture's border.
+ECO_CORNER ?= 395,420,467,461
 .PHONY: image-eco
 image-eco:
 	ODB=$(ECO_RESULTS)/$(ECO_STAGE).odb DUMP=$(ECO_WORK)/$(ECO_STAGE).txt $(OPENROAD) scripts/layout_dump.tcl
+	BASE=$(ECO_BASE_ODB) ODB=$(ECO_RESULTS)/$(ECO_STAGE).odb CHANGES=$(ECO_WORK)/$(ECO_STAGE)_changes.txt \
+		$(OPENROAD) scripts/eco_changes.tcl
 	klayout -zz -r scripts/layout_image.py -rd dump=$(ECO_WORK)/$(ECO_STAGE).txt \
-		-rd out=$(ECO_WORK)/$(ECO_STAGE).png -rd width=800
+		-rd changes=$(ECO_WORK)/$(ECO_STAGE)_changes.txt -rd out=$(ECO_WORK)/$(ECO_STAGE)_changes.png -rd width=1100
+	klayout -zz -r scripts/layout_image.py -rd dump=$(ECO_WORK)/$(ECO_STAGE).txt \
+		-rd changes=$(ECO_WORK)/$(ECO_STAGE)_changes.txt -rd window=$(ECO_CORNER) \
+		-rd out=$(ECO_WORK)/$(ECO_STAGE)_corner.png -rd width=3000

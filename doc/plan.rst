@@ -232,6 +232,107 @@ same cell clocks the top's own flip-flops, so all nine branches start alike.
 Only the reset synchronizers, the ring request synchronizer and the
 clock-enable registers run on the free clock.
 
+Size
+----
+
+The plan sized the partition at about 26,000 cells and the top at about
+14,000, which gives the specification's figure of about 222,000 for the unit
+of eight partitions and the top. ``TAPS`` was set to 3, the least it may be,
+because that comes nearest the plan (``runs/001``). The layouts of
+``runs/027``, the clean release run of commit ``1d60410``, hold 1.7 times as
+many cells:
+
+===========================  ========  ============  ========  =================
+level                        planned   synthesized   routed    routed cell area
+===========================  ========  ============  ========  =================
+rmc_bank                     26,000    39,524        43,821    5,541.7 um2
+rmc_top                      14,000    21,120        27,546    3,692.3 um2
+unit (8 × rmc_bank and top)  222,000   337,312       378,114   48,025.5 um2
+===========================  ========  ============  ========  =================
+
+Cells are counted as sign-off counts placed cells, that is, standard cells
+with a signal pin. Ties, buffers and clock-tree cells are therefore counted,
+while fill, taps and macros are not. Synthesized counts come from the flow's
+hierarchical synthesis report (``synth_stat.txt``, macros aside), and routed
+counts and areas from the final database (``6_final.odb``, for the top after
+its ECO stage). The 46,255 routed cells of ``runs/017`` include the
+partition's 2,434 taps, while the top's 27,546 leave out its 17,195. With taps
+the top holds 44,741 cells and the unit 414,781.
+
+The plan gave a figure for each level only, so the tables below compare
+synthesis with the routed layout for each unit. A unit is the instance below
+the level, and its cells are those whose hierarchical name starts with it.
+The synthesized count of a unit includes the buffers that synthesis made,
+which placement removes (2,811 in the partition and 1,977 in the top), and
+the routed count includes the repair buffers that carry the unit's name. Ties
+have a row of their own wherever they stand, and so do the cells that the
+layout flow added outside any unit. Areas are rounded in each row.
+
+Partition
+~~~~~~~~~
+
+===================  ========================  ===========  ======  ==========
+unit                 module                    synthesized  routed  area (um2)
+===================  ========================  ===========  ======  ==========
+u_interp             rmc_interp, 3 taps        9,752        9,492   1,175.3
+u_rotator            rmc_rotator, 4 terms      8,588        8,382   1,004.2
+u_channel_table      rmc_channel_table         4,739        4,448   676.5
+u_writer             rmc_bank_writer           4,497        4,279   617.5
+u_out_fifo           rmc_out_fifo              3,885        3,642   529.6
+u_store              rmc_sample_store          2,187        2,821   343.7
+u_cordic             rmc_cordic                1,815        1,655   196.7
+u_window             rmc_read_window           1,428        1,323   151.8
+u_delay_gen          rmc_delay_gen             839          809     110.2
+u_reader             rmc_reader                712          676     88.7
+u_coef_table         rmc_coef_table            496          566     74.5
+u_cfg_node           rmc_cfg_node              566          526     72.2
+rmc_bank itself      rmc_bank                  20           15      2.2
+hold buffers                                                4,127   300.9
+clock tree                                                  496     153.7
+repair buffers                                              301     25.4
+port buffers                                                247     18.0
+ties                                                        16      0.7
+total                                          39,524       43,821  5,541.7
+===================  ========================  ===========  ======  ==========
+
+The interpolator and the rotator hold the ten multipliers of a sample (two
+16 × 12 products for each of the three taps, and four 16 × 16 products), and
+their 17,874 routed cells are about as many as the partition has over the
+plan. Hold repair to 20 ps added 4,578 buffers, 451 of them named in the
+units, so a tenth of the partition's cells are hold buffers.
+
+Top
+~~~
+
+===================  =======================  ===========  ======  ==========
+unit                 module                   synthesized  routed  area (um2)
+===================  =======================  ===========  ======  ==========
+u_in_edge_0 to 7     rmc_lane_in with slice   5,744        5,842   788.6
+u_out_edge_0 to 7    rmc_lane_out with slice  4,696        4,710   676.6
+u_out_near_0 to 7    rmc_axis_slice           3,320        3,404   491.2
+u_in_near_0 to 7     rmc_axis_slice           3,320        3,246   476.0
+u_frame_seq          rmc_frame_seq            2,427        1,956   279.7
+u_ring_node          rmc_ring_node            1,029        962     136.0
+u_cfg_ctrl           rmc_cfg_ctrl             500          662     86.9
+u_clock_ctrl         rmc_clock_ctrl           71           70      11.7
+u_icg_bank_0 to 7    rmc_icg                  8            8       2.4
+u_icg_top            rmc_icg                  1            3       1.2
+rmc_top itself       rmc_top                  4            0       0
+hold buffers                                               4,185   305.1
+repair buffers                                             1,386   198.3
+clock tree                                                 393     126.7
+output port buffers                                        336     88.2
+other port buffers                                         244     17.8
+ties                                                       139     6.1
+total                                         21,120       27,546  3,692.3
+===================  =======================  ===========  ======  ==========
+
+The stream lanes and their 32 register and skid slices hold 17,202 routed
+cells and 3,152 of the top's 3,809 flip-flops, more than the 14,000 cells
+planned for the whole top. Hold repair (to 20 ps in the flow and 15 ps in
+the ECO stage) added 4,741 buffers, 556 of them named in the units, which is
+17% of the top's cells.
+
 Floorplan
 ---------
 
@@ -249,19 +350,25 @@ with a width to height ratio of 1:2. At the planning estimate of 3,400 um2 of
 synthesized cells this was 18,600 um2, about 96 × 193 um. The first synthesis
 at three taps gave 4,802 um2 of cells (39,408 cells). The first outlines took
 g = 1.25 and gave a core of 104.544 × 209.52 um, but the routed partition
-(run D in ``runs/010``) holds 5,530 um2 of cells and taps, so g is 1.15 and
-that core was only 52% full. The core is now
+(run D in ``runs/010``) holds 5,530 um2 of cells, so g is 1.15 and that core
+was only 52% full. The core is now
 
     (5,794 + 1.15 × 4,802) / 0.54 = 20,956 um2
 
 which is 102.384 × 205.2 um (21,009 um2) once snapped up to the 0.432 um
 site and M5 track grid across and the 2.16 um row and M4 track grid up. Two
 rows of margin keep the outer rails inside the die, which is
-103.464 × 206.28 um (21,342 um2, against the 21,450 um2 allowed). Snapping
+103.464 × 206.28 um (21,343 um2, against the 21,450 um2 allowed). Snapping
 moves utilization by at most one step each way, 54 × (0.432 / 102.384 +
 2.16 / 205.2) = 0.8 points, so the floorplan check holds it to 53.2 to 54.8%.
 Before routing it judges the planned figure, and on a routed layout the
 measured one.
+
+The synthesis of ``runs/027`` gives 4,812 um2 of cells (39,524 cells), for
+which the same sizing gives 20,977 um2, still inside that core. Its routed
+partition holds 5,541.7 um2 of cells, 1.15 times the synthesized area as
+planned, with 71.0 um2 of taps and 5,793.5 um2 of macros. That is 54.3% of
+the core.
 
 The eight 256x64 macros (16.72 × 42 um) stand in two columns flush with the
 west and east core edges. Set A is in the west column, mirrored so that its
@@ -286,13 +393,19 @@ between neighbours and 8 um margins give a die of
 with the partition's real size. Partition origins snap down to the 0.192 um
 track grid and the die up to the 0.432 um grid across and the 2.16 um row
 grid up, which gives 466.128 × 460.08 um (214,456 um2, against the
-216,000 um2 allowed), against about 436 × 432 um at the planning estimate. The north row (partitions 0 to 3, west to east) is
-placed R0 and the south row (4 to 7) MX, so every partition's pins face the
-spine. The top routes to M7, whose tracks are vertical, so the buses run
-along the spine on M6 and the partitions tap them from above and below. The
-sample inputs and the clock are on the west edge within the spine's span, the
-outputs on the east edge likewise, and the ring and scan pins on the south
-edge at the channel between partitions 5 and 6.
+216,000 um2 allowed), against about 436 × 432 um at the planning estimate.
+The core is 465.048 × 459.0 um (213,457 um2), and the partitions take
+170,740 um2 of it. Of the 42,717 um2 left, the top's routed cells take
+3,692.3 um2 and its taps 501.4 um2 (``runs/027``), about a tenth, so the
+top's outline follows from the partitions and not from its own cell count.
+
+The north row (partitions 0 to 3, west to east) is placed R0 and the south
+row (4 to 7) MX, so every partition's pins face the spine. The top routes to
+M7, whose tracks are vertical, so the buses run along the spine on M6 and
+the partitions tap them from above and below. The sample inputs and the
+clock are on the west edge within the spine's span, the outputs on the east
+edge likewise, and the ring and scan pins on the south edge at the channel
+between partitions 5 and 6.
 
 The M7 tracks over partitions 2 and 3 and in the east margin are kept free of
 top signal wires, because the output-bus revision reroutes ``m_axis_*`` there

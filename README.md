@@ -14,8 +14,11 @@ The top's final layout of `runs/024` (flow of commit `e709f05`, its ECO
 stage included): eight partitions in two rows, the spine between them with
 the stream slices and control, the output slices at its east end
 (`make image-top STAGE=6_final`). The output-bus revision, with the
-`m_axis_*` pins on the east half of the north edge, is drawn in
-`doc/images/rmc_top_eco_routed.png` (`make image-eco`, `runs/025`).
+`m_axis_*` pins on the east half of the north edge, is drawn with what
+its ECO changed picked out in `doc/images/rmc_top_eco_changes.png`, and its
+north-east corner, with the pin band and the M7 routes into it, in
+`doc/images/rmc_top_eco_corner.png` (`make image-eco`, layouts of
+`runs/027`).
 
 The specification is in `doc/`: `plan.rst` (structure, arithmetic,
 floorplan, clocking, power, budgets), `interface.rst` (ports, registers,
@@ -161,14 +164,14 @@ what it does not measure.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, `signoff --only lock,design,bench,coverage,mutants` at both levels, the partition placed with its floorplan check and `signoff --early`, its views, the top's synthesis and `signoff --early` on its synthesized netlist (the top is not placed in CI), the four-state reset check, every own check on its bad input (`make check-selftest`) and the partition's SLVT share |
-| `make place-bank`, `make place-top` | synthesis, floorplan and global placement of one level |
-| `make final-bank`, `make final-top` | one level to GDS |
-| `make eco-top`, `make eco-bank` | the ECO stage on a routed level (`flow/lib/eco.tcl`): registers far from their clock leaf moved to a near one, tie cells split by load, slew, setup and hold repaired against the extracted parasitics, the changed nets rerouted and the final stages run; then `make eco-swap-*` |
-| `make eco-swap-top`, `make eco-swap-bank` | the stage's last step (`flow/lib/eco_swap.tcl`): on the extracted layout, drivers of pins over 95% of the slew limit take the SLVT flavour of their cell (no wire changes), then the final stages again |
-| `make abstract-bank BANK_ABSTRACT_SOURCE=6_final` | the partition's LEF and one Liberty view a corner, each corner in its own session, from its extracted layout |
-| `make signoff` | every level from a clean checkout to GDS with the top's ECO stage at eight threads and the revision at six; the partition's `signoff run` beside the top's flow, then the top's beside the revision's flow, `make own-checks`, and the revision's sign-off beside `make own-checks-eco` |
+| `make place-bank`, `make place-top` | one level's stages up to global placement |
+| `make final-bank`, `make final-top` | the partition to GDS; the top to its routed and extracted layout before the ECO |
+| `make eco-top` | the top's ECO stage (`flow/lib/eco.tcl`: registers far from their clock leaf moved to a near one, tie cells split by load, slew, setup and hold repaired against the extracted parasitics, the changed nets rerouted, the final stages run) and its Vt swap (`flow/lib/eco_swap.tcl`: drivers of pins over 95% of the slew limit take the SLVT flavour of their cell, with no wire changed), then the top's GDS |
+| `make abstract-bank` | the partition's LEF and one Liberty view a corner, each corner in its own session, from its final layout (`BANK_ABSTRACT_SOURCE=3_place` in CI) |
+| `make eco-revision` | the output-bus revision `rmc_top_eco` on a copy of the base's final top (`flow/rmc_top_eco`, `eco.mk`); `make check-flat-timing-eco` times it at 550 ps |
+| `make signoff` | the whole graph at `make -j4`: every stage of both levels, the top's ECO and Vt swap and the revision, `signoff run` at each level, `make own-checks`, `make own-checks-eco` and `make handoff` |
 | `make release` | `make signoff` with `signoff run --release` (the release bars: nothing may be open) at every level |
-| `make eco-revision` | the output-bus revision `rmc_top_eco` on a copy of the base's final routed top (`flow/rmc_top_eco`, `eco.mk`); `make check-flat-timing-eco` times it at 550 ps |
+| `make stages`, `make -n release` | which stages are current and which would run, and why, without running any |
 | `make eco-revision-trial ECO_BASE_ODB=... ECO_BASE_SPEF=...` | the revision's script up to its timing estimates on a copy of any routed top, in a folder of its own; it writes no database (`RMC_ECO_PORT_LAYERS` holds the port nets' first global route to a layer range) |
 | `make handoff`, `make pin-orders` | the hand-off views of each revision and the partition, with a MANIFEST, and the pin orders written from the layouts (`handoff.mk`, `doc/integration.rst`) |
 | `make report-input-slew-bank` | what the wire from each partition input to its first cell adds to its slew, which sets the views' input limit |
