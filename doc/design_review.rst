@@ -28,6 +28,7 @@ plusargs in ``design.json``.
        synchronizer resets high.
      - bench run ``test=ring_reset``: ring_clk reset during a partition
        read, a write in the first ring cycle after it, then a read back
+       (sign-off ``bench`` of ``rmc_top``, ``runs/028``)
    * - DR2
      - A record without TLAST at beat 512 was closed there and the beats up
        to the next TLAST were dropped. Every later record took the wrong
@@ -38,7 +39,8 @@ plusargs in ``design.json``.
        a new record. The top and the partition count records by the same
        rule, and ``frame_start`` clears the counters.
      - bench run ``test=records``: missing TLAST, early TLAST and a foreign
-       channel in one frame, then a clean frame checked exactly
+       channel in one frame, then a clean frame checked exactly (sign-off
+       ``bench``, ``runs/028``)
    * - DR3
      - A start written while records of the last frame were still stored
        gave those records the new frame's walk and phase terms and counted
@@ -48,7 +50,8 @@ plusargs in ``design.json``.
        sets ``REFUSED``. Each record's walk and phase terms are stored in its
        descriptor when it arrives.
      - bench run ``test=start_busy``: start written while output is held
-       back, stored records checked against the old frame's terms
+       back, stored records checked against the old frame's terms (sign-off
+       ``bench``, ``runs/028``)
    * - DR4
      - A register ring threaded through the eight partitions put a
        partition's ``cfg_in`` ten or more cycles from the ring pins, and a
@@ -58,7 +61,8 @@ plusargs in ``design.json``.
        in parallel from one register and ORs the eight ``cfg_out_*`` replies
        into one register.
      - the pipeline-depth script on the top's netlist (ring and stream paths
-       from the top's pins to partition ports)
+       from the top's pins to partition ports), ``make own-checks`` in
+       ``runs/028``
    * - DR5
      - A partition's IR run fed over its whole M6 pins sees no drop along
        M6, and with M7 straps placed without regard to the partition's grid
@@ -70,7 +74,7 @@ plusargs in ``design.json``.
        column, and the partition's IR run is fed only where those straps
        cross its M6 pins.
      - sign-off ``ir`` on ``rmc_bank`` with those feed points, and on
-       ``rmc_top``
+       ``rmc_top`` (``runs/028``)
    * - DR6
      - Moving about 350 port buffers into a north-east corridor for the ECO
        left each output register driving about 250 um, and the path came to
@@ -80,6 +84,7 @@ plusargs in ``design.json``.
        The ECO moves the pins, upsizes those buffers in place and reroutes
        on M7, and moves or adds no cell. The base keeps those M7 tracks free.
      - the ECO revision's own sign-off run with its ``[frozen]`` table
+       (``runs/028``)
    * - DR7
      - Nothing balanced the eight gated partition branches, each with about
        230 ps of partition latency, against the top's own flip-flops. The
@@ -91,7 +96,8 @@ plusargs in ``design.json``.
        strong clock buffers on M5 to M7, and the top's tree is built against
        the partitions' latency from their timing models.
      - the skew and insertion script on every top with a clock tree, and
-       flat timing
+       flat timing (``make own-checks`` and ``own-checks-eco``,
+       ``runs/028``)
    * - DR8
      - OpenSTA passes no clock through an ASAP7 ICG whose test enable is
        held at 1, so a flow that holds ``scan_en`` at 1 in ``shift`` leaves
@@ -100,7 +106,7 @@ plusargs in ``design.json``.
      - The flow's constraints leave ``scan_en`` free. Only sign-off's modes
        hold it by case analysis.
      - sign-off slack in ``shift`` at the fast corner, and the scan shift
-       simulation
+       simulation (``runs/028``)
    * - DR9
      - "Between the two middle taps" has no meaning for 3 or 5 taps, while
        the window offset TAPS/2 - 1 puts the point between taps 0 and 1 for
@@ -109,12 +115,14 @@ plusargs in ``design.json``.
      - The phase interpolates from window tap TAPS/2 - 1 to tap TAPS/2
        (integer division) for every tap count.
      - model tests of the coefficient table at 3, 4, 5 and 6 taps
+       (``make model-test`` in CI on the commit of ``runs/028``)
    * - DR10
      - A full-scale sample 32767 + j32767 rotated by 45 degrees gives
        Q = 46340, which wraps to -19195 in 16 bits.
      - minor
      - The rotator rounds and saturates to 16 bits.
-     - bench run ``test=fullscale`` and the model's rotator test
+     - bench run ``test=fullscale`` (sign-off ``bench``, ``runs/028``) and
+       the model's rotator test (CI)
    * - DR11
      - Measured from the first input to the last output, a frame of K chirps
        gives 8N / (N + 2,063) samples per cycle with N = 12,288·K, so K = 4
@@ -124,6 +132,7 @@ plusargs in ``design.json``.
        inputs always valid and outputs always ready, and a set swap may cost
        at most 12 idle cycles per 2,048 samples.
      - bench run ``test=workload`` and its ``FIGURE samples_per_cycle``
+       (7.995, sign-off ``bench``, ``runs/028``)
    * - DR12
      - The kit's fakeram_256x64 model ORs new data into old, so a simulation
        with it corrupts the second fill of each set.
@@ -131,7 +140,7 @@ plusargs in ``design.json``.
      - The project's simulations use an overwriting model, and the project
        writes its own model of fakeram7_64x28.
      - every bench run (the second fill of each set is read back in
-       ``test=workload``), and the four-state Icarus run
+       ``test=workload``), and the four-state Icarus run (``runs/028``)
    * - DR13
      - A core sized from synthesis area at 54% lands near 59% once scan,
        taps, the clock tree and repair are added.
@@ -139,7 +148,8 @@ plusargs in ``design.json``.
      - The core is sized as (5,794 + 1.25 × synthesized area) / 0.54, and
        utilization is measured on the final layout as cells, taps and macros
        over the core.
-     - the floorplan check in CI and on the final layout
+     - the floorplan check in CI and on the final layout (54.3%,
+       ``runs/028``)
    * - DR14
      - The stream budgets were read from the edge at the ``clk`` pin. With
        about 500 ps of insertion delay, the east register is clocked 70 ps
@@ -152,7 +162,7 @@ plusargs in ``design.json``.
        and the same mean over the top's own registers in a flat session,
        which also reads the partitions' registers.
      - sign-off's port budgets, and the flat timing script with the ECO's
-       550 ps output delay on the base layout
+       550 ps output delay on the base layout (``runs/028``)
    * - DR15
      - With the top's own clock stopped between frames, a stopped request
        or reset synchronizer would never see a ring access or a reset, and
@@ -162,13 +172,14 @@ plusargs in ``design.json``.
        the ungated clock, and the top's gate opens on the synchronized
        request and during reset.
      - bench run ``test=registers``: accesses and a reset after a long idle
+       (sign-off ``bench``, ``runs/028``)
    * - DR16
      - Scan shift paths behind an ICG whose test enable is held at 1 have no
        clock in OpenSTA, so a hold miss on a chain could pass unseen.
      - serious
      - Shift timing is run flat with ``scan_en`` free as well, and the run
        fails if any scan flip-flop has no clock.
-     - the flat timing script in ``shift``
+     - the flat timing script in ``shift`` (``runs/028``)
    * - DR17
      - After a clk reset in mid-record with a source that keeps going, every
        later record of every frame lands one position off and takes the
@@ -177,7 +188,7 @@ plusargs in ``design.json``.
      - Software flushes each lane by a record count before the next start,
        or restarts the source at a frame's first record.
      - bench run ``test=clk_reset``: reset in mid-record, flush, then an
-       exact frame
+       exact frame (sign-off ``bench``, ``runs/028``)
    * - DR18
      - If a partition's reply were still on ``cfg_out`` when its clock
        stops, the next access would see the old ``done`` and return the
@@ -188,7 +199,8 @@ plusargs in ``design.json``.
        is clocked when its reply returns to 0. An assertion in the top
        checks it.
      - bench run ``test=registers``: reads of two partitions in a row
-       between frames, with the assertion on
+       between frames, with the assertion on (sign-off ``bench``,
+       ``runs/028``)
    * - DR19
      - An access offered in the first ring cycle after a ring reset met a
        node still held in reset by its synchronizer and was lost, and the
@@ -197,7 +209,7 @@ plusargs in ``design.json``.
      - The ring link has a valid and ready handshake, with ready low until
        the node has left its synchronized reset.
      - bench run ``test=ring_reset``: accesses in the first ring cycle after
-       the reset
+       the reset (sign-off ``bench``, ``runs/028``)
 
 The covering runs stand as follows. DR2, DR3, DR10, DR11 and DR12 pass in
 the bench, DR1 and DR19 pass in ``test=ring_reset``, DR15 and DR18 in

@@ -450,3 +450,33 @@ without macros. DRC is the router's marker count.
      - 0
      - 3,702.1
      - ``027_release_run.rst``
+   * - 028 release
+     - rmc_bank
+     - ``make release`` on the stage graph from a clean clone of ``e1adf1c``: every database equal to 027, SIGNOFF PASS with the release bars
+     - +47.2
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 5,541.7
+     - ``028_release_graph.rst``
+   * - 028 release
+     - rmc_top
+     - the same run: every database equal to 027 up to the Vt swap; every own check passes with the figures of 027; sign-off with the release bars still running at the stop
+     - --
+     - 0
+     - --
+     - 0
+     - 0
+     - 3,692.3
+     - ``028_release_graph.rst``
+   * - 028 release
+     - rmc_top_eco
+     - the same run, stopped at the end of the session during the revision's stages; to be resumed on the kept build
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``028_release_graph.rst``

@@ -1,0 +1,137 @@
+Release run on the stage graph
+==============================
+
+``make release`` ran from a clean clone of commit ``e1adf1c``, the first
+commit with the stage graph of ``flow.mk``, with ``build/`` an empty folder
+on ``/var/cache``. It started at 22:42:50 on a machine that placed and
+routed at the speed of the machine of ``runs/027``. The graph ran at
+``make -j4`` with the thread counts of ``runs/027`` (eight for both levels
+and the top's ECO, six for the revision).
+
+Every stage prints the SHA-1 of what it made when it ends, and its stamp
+keeps them. Those of the databases were compared with the build of
+``runs/027``, which was still on the machine.
+
+The partition
+-------------
+
+============  =========  ==========  ==========================================
+stage         start      minutes     database (SHA-1), against ``runs/027``
+============  =========  ==========  ==========================================
+bank-synth    22:42:50   3.0         ``1_synth.odb`` 5770526a, equal
+bank-floorplan 22:45:49  1.6         ``2_floorplan.odb`` ea05b79f, equal
+bank-place    22:47:22   8.7         ``3_place.odb`` 290b905b, equal
+bank-cts      22:56:02   3.3         ``4_cts.odb`` 72d539a2, equal
+bank-route    22:59:19   35.5        ``5_route.odb`` 03c6cdb1, equal
+bank-final    23:34:47   4.4         ``6_final.odb`` 4a27c9d6, equal
+bank-views    23:39:08   2.2         the four views, equal
+============  =========  ==========  ==========================================
+
+The synthesized netlist (``1_2_yosys.v``) differs from that of ``runs/027``
+only in the checkout's path, which synthesis writes into each ``src``
+attribute, and the final SPEF only in its ``*DATE`` line. ``strmcmp`` finds
+the two GDS files equal.
+
+The partition's sign-off with the release bars started as soon as its final
+layout existed (23:39, six jobs) and took 34 minutes beside the top's
+flow::
+
+    SIGNOFF PASS rmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    setup_slack_ns=0.047242 hold_slack_ns=0.011411 die_area_um2=21343 power_mw=88.359
+    cell_area_um2=5541.7 synth_cells=39524 bench_samples_per_cycle=7.995
+    PASS goals 1 of 1; PASS record 20 of 20
+
+These are the figures of ``runs/022`` to ``runs/027``.
+
+The top
+-------
+
+============  =========  ==========  ==========================================
+stage         start      minutes     database (SHA-1), against ``runs/027``
+============  =========  ==========  ==========================================
+top-synth     23:41:17   1.7         ``1_synth.odb`` 58bd5d14, equal
+top-floorplan 23:43:01   2.0         ``2_floorplan.odb`` 08059957, equal
+top-place     23:45:01   12.0        ``3_place.odb`` 24fc8000, equal
+top-cts       23:56:58   5.6         ``4_cts.odb`` 0a1452cb, equal
+top-route     00:02:35   60.7        ``5_route_pre_eco.odb`` ad8b2a47, equal
+top-final     01:03:15   9.3         ``6_final_pre_eco.spef`` equal
+top-eco       01:12:33   52.6        ``5_route_eco.odb`` fc2ab056, equal
+top-swap      02:05:09   12.4        ``6_final.odb`` 9d67d8c0, equal
+============  =========  ==========  ==========================================
+
+``runs/027`` kept no copy of the top's extracted layout before its ECO, so
+``6_final_pre_eco.odb`` has nothing to be compared with. Its SPEF equals
+the copy that ``runs/027`` kept for the ECO, and the ECO's database after
+its fill equals the one whose SHA-1 the flow printed in ``runs/027``. The
+ECO's log repeats that of ``runs/024`` to ``runs/027``::
+
+    [INFO FLW-0951] ECO: 117 cells added, 63 resized or moved, 3 removed; 163 nets lost their wires.
+
+The final SPEF differs from that of ``runs/027`` only in its ``*DATE``
+line, and the netlist is equal. The top took 156 minutes from synthesis to
+its Vt swap, five more than in ``runs/027``, where it also wrote a GDS
+before its ECO that nothing reads; the graph writes the top's GDS once,
+after the swap.
+
+At 02:17:31 the revision's flow (six threads), the top's sign-off with the
+release bars (five jobs) and the top's own checks started side by side.
+
+Content keys in a new checkout
+------------------------------
+
+Once the top's Vt swap had ended, a second clone of ``e1adf1c`` in another
+folder was given the same ``build/`` (a link to the run's folder) while the
+run went on. ``make -n release`` there redid no flow stage of either level,
+and listed only the stages that had not ended::
+
+    stage revision: would run (missing; key e303ef222785bc131697a369612495a6a9a2875b)
+    stage signoff-revision: would run (an upstream stage runs first)
+    stage own-checks: would run (missing; key 40f4cb20bdae01afe4ef5a199c557c3003bad38e)
+    stage own-checks-eco: would run (an upstream stage runs first)
+    stage signoff-top: would run (missing; key 7dd1c71319db18739407f7db4a10373a6851f199)
+    stage handoff: would run (an upstream stage runs first)
+
+The keys are those that the run printed, so the new checkout's dates and
+folder play no part. With one blank line added to
+``flow/rmc_top/cts_post.tcl``, the same command gave the top's clock tree
+stage and every stage after it, and nothing of the partition::
+
+    stage top-cts: would run (changed; key 861b62e850539ae24ad354c63471db038275a177)
+    stage top-route: would run (an upstream stage runs first)
+    ...
+    stage handoff: would run (an upstream stage runs first)
+
+An earlier trial, with a blank line added to ``flow/rmc_bank/grt_pre.tcl``
+while the top was placed, gave the partition's routing stage and
+everything after it. ``make stages`` without the release bars lists the
+partition's sign-off as changed, since ``SIGNOFF_FLAGS`` is part of a
+sign-off stage's key. ``scripts/stage.sh selftest`` (in ``make
+check-selftest``) checks the same logic on a scratch folder, a failing and
+an unfinished stage among its cases.
+
+Own checks of the base
+----------------------
+
+``make own-checks`` ran from 02:17 to 03:16 beside the revision's flow and
+the top's sign-off, and all 13 targets passed with the figures of
+``runs/027``::
+
+    PASS utilization: 54.3% of 21009 um2 from routed cells (target 54%, allowed 53.2 to 54.8%)
+    PASS channel widths: 11.93, 11.93, 11.93, 11.93, 11.93, 11.93 um (at most 12)
+    PASS xcheck: control outputs known from 10 cycles after each reset
+    PASS scan-bank 4 chains shift exactly, longest 1089 flops
+    PASS scan-top 10 chains shift exactly, longest 4355 flops
+    PASS flat-timing: slow/func: setup 18.9 ps, hold 26.7 ps; fast/func: hold 11.3 ps; ...
+    PASS clock-tree: slow/func: insertion 570.5 ps, skew 71.2 ps; fast/func: insertion 409.2 ps, skew 76.8 ps
+    PASS eco-budget: slow/func: m_axis slack 249.8 ps
+    PASS flat-slew: slow/func: worst slew 274.3 ps; fast/func: worst slew 221.0 ps
+    PASS idle-power at SS: 6.94% of full load (limit 15%)
+
+The revision
+------------
+
+The revision's script logged what it logged in ``runs/024`` to
+``runs/027``::
+
+    [INFO FLW-0996] ECO: 16 cells added, 112 moved, 103 resized in place, 24 removed;
+                    0.46% of the base's 27546 cells added or moved; 360 port nets and 340 others to route.

@@ -27,56 +27,49 @@ each). Run records are in `runs/`, with `runs/runs.rst` as their index.
 
 ## Status
 
-The partition and the base top have **SIGNOFF PASS** with the release
-bars in the clean run `runs/027`, as in `runs/026`. The output-bus revision
-`rmc_top_eco` passed 30 checks with the release bars in that run, and
-**failed the 31st, `record`**: `runs/signoff.csv` had no row for it, since
-no earlier run of its sign-off had ended. Its rows are now recorded from
-its own figures (`signoff run --record --only ...`, `runs/027`), and a full
-sign-off on them has not been run, so the revision is not signed off and
-**release 1.0 has not been made**. Every own check passes on all three layouts in that run.
-
-The RTL is frozen at commit `03a49f3` (`doc/plan.rst`, "RTL freeze").
-
-The last run is `runs/027`: `make release` (`make signoff` with the release
-bars) from a clean clone of commit `1d60410`, whose flow is that of commit
-`5d721d4`, at the pinned thread counts (eight for both levels and the top's
-ECO stage, six for the revision). Every stage's database of the partition
-and the top's router and ECO logs equal those of `runs/026`, and the
-partition's sign-off figures and the top's ECO log equal those of
-`runs/022` and `runs/024`.
+Release 1.0 has not been made. The release run `runs/028` (`make release`
+from a clean clone of commit `e1adf1c`, the first with the stage graph of
+`flow.mk`) rebuilt every stage of both levels with the databases of
+`runs/027`, SHA-1 for SHA-1, and was stopped at the end of the working
+session while the revision's flow and sign-off were still running. It is to
+be resumed on its kept `build/` at the same commit, which redoes only the
+stages without a stamp.
 
 - `rmc_bank`: **SIGNOFF PASS** with the release bars (29 passed,
-  `runs/027`): setup +47.2 ps, hold +11.4 ps, die 103.464 x 206.28 um
+  `runs/028`): setup +47.2 ps, hold +11.4 ps, die 103.464 x 206.28 um
   (21,343 um2), 54.3% utilization, 88.4 mW (estimate).
-- `rmc_top`: **SIGNOFF PASS** with the release bars (30 passed, DRC among
-  them, `runs/027`): setup +39.3 ps at SS, hold +14.9 ps at FF, static drop
-  1.787% on VDD and 1.665% on VSS, power 718.8 mW (estimates). Die 466.128
-  x 460.08 um (214,456 um2).
-- `rmc_top_eco`: **SIGNOFF FAIL** on `record` alone (30 passed, DRC, LVS,
-  IR and the frozen netlist, clock tree, ports and outline among them,
-  `runs/027`): `m_axis_tready` at 450 ps +0.4 ps, outputs at 550 ps
+- `rmc_top`: its sign-off with the release bars was running at the stop;
+  its last verdict is **SIGNOFF PASS** (30 passed, DRC among them,
+  `runs/027`, on the same databases): setup +39.3 ps at SS, hold +14.9 ps
+  at FF, static drop 1.787% on VDD and 1.665% on VSS, power 718.8 mW
+  (estimates). Die 466.128 x 460.08 um (214,456 um2).
+- `rmc_top_eco`: not signed off. Its last full sign-off with the release
+  bars (`runs/027`) passed 30 checks and failed `record` alone, for want of
+  a row in `runs/signoff.csv`, whose rows have since been recorded. Its
+  figures there: `m_axis_tready` at 450 ps +0.4 ps, outputs at 550 ps
   +156.1 ps, hold +14.0 ps at FF, 0.46% of the base's cells added or moved
   (goal 5%), static drop 1.787% and 1.666%, power 719.4 mW (estimates).
-- Hand-off views of both revisions and of the partition, with the pin
-  orders, were built from the layouts of `runs/027` (`make handoff`, 25
-  files, every view read back).
+- The own checks of the base passed on the layouts of `runs/028`
+  (all 13 `make own-checks` targets, with the figures of `runs/027`); those of the revision passed on the same layout in
+  `runs/027`.
 
+The RTL is frozen at commit `03a49f3` (`doc/plan.rst`, "RTL freeze").
 `signoff/pending` lists every miss that is still open, each with its figure
-and cause.
+and cause; it is empty.
 
 ## Targets and results
 
 Figures come from the layouts that `runs/027` rebuilt from a clean checkout
-(flow of commit `5d721d4`). Where that run did not measure a figure again,
-the row names the earlier run that measured the same layout: `runs/026`
-and `runs/027` rebuilt the partition of `runs/022` (the same sign-off
-figures, and the same database at every stage in both) and the top of
-`runs/024` with the same router and
-ECO logs, pass for pass, and the revision of `runs/024` and
-`runs/025` is built by the same script on that top. Layout figures rest on
-the SRAMs' typical-only timing views with a 10% derate, so they are
-estimates, as is power, in which each SRAM counts at its stated 6 or 1 mW.
+(flow of commit `5d721d4`). `runs/028` rebuilt every database of both
+levels with the same SHA-1 from commit `e1adf1c`, and its sign-off and own
+check figures for the base equal those below. Where `runs/027` did not
+measure a figure again, the row names the earlier run that measured the
+same layout: `runs/026` and `runs/027` rebuilt the partition of `runs/022`
+and the top of `runs/024` with the same router and ECO logs, pass for pass,
+and the revision of `runs/024` and `runs/025` is built by the same script
+on that top. Layout figures rest on the SRAMs' typical-only timing views
+with a 10% derate, so they are estimates, as is power, in which each SRAM
+counts at its stated 6 or 1 mW.
 
 | target | limit | base: rmc_top and rmc_bank | revision: rmc_top_eco | run |
 |---|---|---|---|---|
@@ -86,8 +79,9 @@ estimates, as is power, in which each SRAM counts at its stated 6 or 1 mW.
 | `m_axis_tready` input | 450 ps input delay | met | sign-off +0.4 ps, own flat timing +0.4 ps | `runs/027` |
 | ECO size | at most 5% of the base's routed cells added or moved | -- | 0.46% of 27,546 (16 added, 112 moved; 103 more resized in place, 24 removed) | `runs/027` |
 | throughput, eight lanes | at least 7.95 samples per cycle | 7.995 | same RTL | sign-off `bench`, `runs/027` |
-| partition size | about 26,000 cells (limit 52,000) | 39,524 synthesized, 46,255 routed | same partition | `runs/027`, `runs/017` |
-| top size | about 14,000 cells (limit 28,000) | 21,120 synthesized, 27,546 placed cells | 27,538 (16 added, 24 removed) | `runs/024` |
+| partition size | about 26,000 cells (limit 52,000) | 39,524 synthesized, 43,821 routed (46,255 with its 2,434 taps) | same partition | `doc/plan.rst`, `runs/027` |
+| top size | about 14,000 cells (limit 28,000) | 21,120 synthesized, 27,546 routed (44,741 with its 17,195 taps) | 27,538 (16 added, 24 removed) | `doc/plan.rst`, `runs/027` |
+| unit size, eight partitions and the top | about 222,000 cells | 337,312 synthesized, 378,114 routed (414,781 with taps), 1.7 times the estimate | 378,106 | `doc/plan.rst`, `runs/027` |
 | die area | rmc_bank 21,450 um2, rmc_top 216,000 um2 | rmc_bank 103.464 x 206.28 um (21,343 um2), rmc_top 466.128 x 460.08 um (214,456 um2) | same die | `runs/027`, `runs/024` |
 | partition utilization | 54% on the final layout | 54.3% routed (floorplan check, band 53.2 to 54.8%) | same partition | `runs/027` |
 | read address to rotated output | at most 13 cycles | 10 stages to the FIFO, 11 to the port | same | `make check-depth`, `runs/027` |
@@ -109,45 +103,32 @@ estimates, as is power, in which each SRAM counts at its stated 6 or 1 mW.
 
 ## Open items
 
-- The output-bus revision's sign-off with the release bars: in `runs/027`
-  it failed `record` alone, because `runs/signoff.csv` had no row for
-  `rmc_top_eco`. The rows are now recorded from the revision's figures
-  (`signoff run signoff/rmc_top_eco.toml --record --only ...` on the same
-  layout, `runs/027`), and the full run with the release bars that would
-  read them (about 80 minutes at nine jobs, most of it DRC) has not been
-  run. Until it passes, the revision is not signed off and release 1.0 is
-  not made. `m_axis_tready` meets 450 ps by 0.4 ps in sign-off's timing
-  and in the project's flat timing, so nothing is left to spare there.
-- `runs/027` is the commands of `make release` from a clean checkout, not
-  one uninterrupted make: the make's recipe shell was stopped by mistake
-  after the top's sign-off, and the revision's sign-off, its own checks and
-  the hand-off were started by hand with the recipe's commands
-  (`runs/027`). `runs/026` ran the recipe uninterrupted as far as the
-  revision's sign-off.
+- The revision's sign-off with the release bars on the recorded rows, and
+  with it release 1.0 and the tag `v1.0`: `runs/028` is to be resumed at
+  the revision's stage. `m_axis_tready` meets 450 ps by 0.4 ps in
+  sign-off's timing and in the project's flat timing, so nothing is left to
+  spare there.
 - Sign-off's DRC runs on 442 of the top's 2,209 windows (and of the
   revision's) and on 47 of the partition's 231, so the other windows have
   not been checked by it. Four more draws of the partition's windows
   (`--seed 1` to `4`) passed in `runs/027`; how far the draws overlap was
   not counted, and the top's windows were not drawn again.
-- A clean `make release` of both levels and the revision takes most of a
-  working session: in `runs/027` the partition took 48 minutes and its
-  sign-off 29 beside the top's flow, the top 1 h 35 min to its routed
-  layout and about an hour for its ECO stage (figures of `runs/027`, on a
-  machine that routed about 1.7 times slower than that of `runs/026`). The
-  ECO stage and the revision are phony targets, and a new checkout gives
-  every file a new date, so a stopped run starts again from the start;
-  the layouts repeat exactly at the pinned thread counts (`runs/026`,
-  `runs/027`).
-- `make check-idle-power` first failed on this run's layout with 'Error:
-  stoll' in sta: its VCD reader takes any word that starts with '#' for a
-  time stamp, and the simulator had given a bench variable the identifier
-  `#K&`. The check now renames such identifiers (`scripts/vcd_ids.py`,
-  tested in `tests/test_vcd_ids.py`) and passes (`runs/024`).
+- A release takes close to seven hours on the slower of the two machines
+  it has run on (see "Build graph"), so it must start early in a working
+  session or be resumed in the next.
+- The revision's detailed routing also changed the wires of 30 nets that
+  its ECO did not list, 26 of them clock nets in the middle of the spine,
+  75 to 200 um from any change (`scripts/eco_changes.tcl` on the layouts of
+  `runs/027`). The frozen clock tree (cells and connections) and every
+  timing check of the revision pass, and the cause has not been traced.
 - Mutants: 3 of 30 survive at the top and 1 of 30 and 1 of 20 in the
   partition. Each is argued equivalent at the ports in `runs/013`, backed by
   36 hashed bench runs; none is proved, and sign-off has no way to list one.
-- The partition is about 50% over the planned 26,000 cells at three taps,
-  the least the tap count allows (`runs/001`).
+- The unit holds 378,114 routed cells against the specification's estimate
+  of about 222,000, at three taps, the least the tap count allows
+  (`doc/plan.rst`, "Size").
+- Timing, drop and power figures rest on the SRAMs' typical-only views with
+  a 10% derate, so they are estimates.
 
 A check this project writes was seen to fail on a bad input
 (`make check-selftest`); the assertions in the top were seen to fire on
@@ -190,9 +171,54 @@ and then refuses to start that script (seen once, in the partition's
 own; the first run's log is kept as `build/ci/function_*.first.log`.
 
 CI aims at 20 minutes. It does not place the top, and runs the partition's
-bench checks and the selftests beside the flow. A trial on a clean clone of
-commit `1f2ecad` with an empty HOME passed all 12 steps in 21 minutes, on a
-machine that was routing and checking the top at the same time.
+bench checks and the selftests beside the flow. A run of `.ci/run` on a
+clean clone of commit `e1adf1c` with an empty HOME passed all 12 steps in
+20 minutes, beside the release run of `runs/028` on the same machine.
 
 `build/` is where every run writes. It is best made a link to a cache folder
 outside the checkout.
+
+## Build graph
+
+`flow.mk` holds the build as a graph of stages: the partition's seven
+(synthesis to its views), the top's nine (synthesis to the Vt swap after its
+ECO), the revision, the three sign-off runs, the own checks of each
+revision and the hand-off. `make signoff` and `make release` run it with
+`make -j4`, so independent stages run side by side.
+
+Each stage writes a stamp, `build/stamps/NAME.stamp`, when it ends. The
+stamp holds the stage's key, which is the SHA-1 of its settings (thread
+count, margins), of the committed files it reads and of the outputs its
+upstream stages recorded, and the SHA-1 of each file the stage made. A
+stage runs when its stamp is missing, its key differs or one of its
+outputs is gone. Dates play no part, so a new checkout on a kept `build/`
+redoes nothing, and a make that was stopped resumes at the first stage
+without a stamp. The partition's netlist, SPEF and GDS hold the checkout's
+path or the time they were written, so a stage after one that writes them
+runs again whenever that stage does, even when its layout is the same.
+`make stages` lists each stage as current or with the reason it would run,
+and `make -n release` says the same without running anything. The
+installed tools and the kit are not part of the keys.
+
+Thread counts are pinned (eight for both levels and the top's ECO, six for
+the revision), since the placer and router repeat a layout exactly only at
+the same count. The sign-off runs take six jobs for the partition, beside
+the top's flow, five for the top, beside the revision's flow and the top's
+own checks, and six for the revision, beside the top's sign-off and the
+revision's own checks.
+
+The critical path is the partition, the top to its Vt swap, the revision
+and the revision's sign-off. Its stage times, in minutes:
+
+| step | `runs/026` | `runs/027` | `runs/028` |
+|---|---|---|---|
+| partition, synthesis to views | 35 | 52 | 58 |
+| top, synthesis to Vt swap | 93 | 151 | 156 |
+| revision | 41 | 86 | not ended at the stop |
+| revision's sign-off with the release bars | not run to its end (about 60 at six jobs, scaled from the top's) | 80 at nine jobs (about 110 at six) | not reached |
+| critical path | about 230 | about 400 | -- |
+
+Beside the path, the partition's sign-off took 19 and 29 minutes and the
+top's 63 and 112 (six jobs), and each revision's own checks about an hour.
+So a release takes about four hours on the faster machine and close to
+seven on the slower one, and has to start early in a working day.
