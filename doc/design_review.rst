@@ -211,36 +211,28 @@ plusargs in ``design.json``.
      - bench run ``test=ring_reset``: accesses in the first ring cycle after
        the reset (sign-off ``bench``, ``runs/028``)
 
-The covering runs stand as follows. DR2, DR3, DR10, DR11 and DR12 pass in
-the bench, DR1 and DR19 pass in ``test=ring_reset``, DR15 and DR18 in
-``test=registers``, DR17 in ``test=clk_reset``, DR9 in the model tests and
-DR13 in the floorplan check. The pipeline-depth script passes DR4 with four
-register stages from the ring pins to ``cfg_in_*`` and five back. DR5 has
-run: with the top's M7 straps 5.625 um apart over each partition, the
-partition's drop at those feed points is 0.757% on VDD and 0.863% on VSS
-(``runs/010``), and the top's 1.57% and 1.36% (``runs/011``, unchanged in
-``runs/012``), within the 1.0% and 2.0% shares.
-DR7, DR14 and DR16 run in the flat timing and clock tree scripts on the
-routed layouts, and all pass on the final ones of ``runs/012``: skew 71.6
-ps and insertion 559.9 ps over all registers at SS, every flat session met,
-and the ECO's 550 ps output delay met by 40.8 ps on the base layout. DR8 passes in sign-off's shift timing and the
-scan shift simulation. DR6 is open. The base now puts a port buffer of
-its own beside each output register and gathers the output slices at the
-spine's east end, under the revision's pin band (``runs/018``), and the
-revision's pins stand right above them. The revision's script now writes
-the output nets' route guides itself (M6 in the spine, M7 to the pin), and
-a trial build on the top of ``runs/022`` met 550 ps on the outputs by
-155.1 ps but missed 450 ps on ``m_axis_tready`` by 10.7 ps (``runs/023``).
-With the tready buffers in SLVT and twice the spacing on their wires, a
-build on the same top met the outputs by 154.7 ps and tready by 17.8 ps
-(``runs/024``). Built on the final base from a clean checkout
-(``runs/027``), sign-off's timing meets the outputs by 156.1 ps and tready
-by 0.4 ps, and every check of its sign-off with the release bars passes but
-``record`` (no row of its figures then in ``runs/signoff.csv``); DR6
-stays open until a full run on the recorded rows passes.
-The partition's drop on the outline of run E is 0.934% on VDD and 0.850%
-on VSS (``runs/017``), and the top's 1.787% and 1.665% on the signed-off
-top of ``runs/024``.
+The covering runs stand as follows. In the release run ``runs/028`` the
+partition's sign-off passes with the release bars, its bench among its
+checks, and the base's own checks all pass. DR4 passes with four register
+stages from the ring pins to ``cfg_in_*`` and five back, DR7 with 71.2 ps
+of skew and 570.5 ps of insertion over all registers at SS, DR14 and DR16
+with every flat session met and the ECO's 550 ps output delay met by
+249.8 ps on the base, DR13 at 54.3%, and DR8 in the scan shift simulation
+of all 14 chains. The top's sign-off, whose bench runs cover DR1 to DR3,
+DR10 to DR12, DR15 and DR17 to DR19 and whose ``ir`` and shift timing
+cover DR5 and DR8, passed with the release bars on the same databases in
+``runs/027`` (drop 1.787% on VDD and 1.665% on VSS against 2.0%, the
+partition's 0.934% and 0.850% against 1.0% in ``runs/017``). DR9 passes in
+the model tests of CI.
+
+DR6 is open. The base puts a port buffer of its own beside each output
+register and gathers the output slices at the spine's east end, under the
+revision's pin band, and the revision moves the pins, upsizes those buffers
+and reroutes on M7. On the final base of ``runs/027`` sign-off's timing met
+the outputs by 156.1 ps and ``m_axis_tready`` by 0.4 ps, and every check of
+the revision's sign-off with the release bars passed but ``record``, which
+had no row of its figures. DR6 closes when the revision's sign-off in
+``runs/028`` passes on the recorded rows.
 
 Cases that were worked through and found sound: the read window across the
 four banks for odd starts, row wraps and both record edges; throughput
