@@ -135,3 +135,10 @@ The revision's script logged what it logged in ``runs/024`` to
 
     [INFO FLW-0996] ECO: 16 cells added, 112 moved, 103 resized in place, 24 removed;
                     0.46% of the base's 27546 cells added or moved; 360 port nets and 340 others to route.
+
+The revision's stage ran from 02:17:31 to 03:34:59 (77 minutes) beside
+the top's sign-off and own checks. Its ``6_final.odb`` (b885df2a) and
+netlist equal those of ``runs/027``, its SPEF differs only in ``*DATE``,
+and ``strmcmp`` finds its GDS equal, as it does the top's. At 03:34:59 the
+revision's sign-off with the release bars (six jobs) and its own checks
+started beside the top's sign-off.

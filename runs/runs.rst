@@ -472,7 +472,7 @@ without macros. DRC is the router's marker count.
      - ``028_release_graph.rst``
    * - 028 release
      - rmc_top_eco
-     - the same run, stopped at the end of the session during the revision's stages; to be resumed on the kept build
+     - the same run: database equal to 027, own checks and sign-off with the release bars running at the stop; to be resumed on the kept build
      - --
      - --
      - --

@@ -30,8 +30,9 @@ each). Run records are in `runs/`, with `runs/runs.rst` as their index.
 Release 1.0 has not been made. The release run `runs/028` (`make release`
 from a clean clone of commit `e1adf1c`, the first with the stage graph of
 `flow.mk`) rebuilt every stage of both levels with the databases of
-`runs/027`, SHA-1 for SHA-1, and was stopped at the end of the working
-session while the revision's flow and sign-off were still running. It is to
+`runs/027`, SHA-1 for SHA-1, and the revision with the same database too.
+It was stopped at the end of the working session while the revision's
+sign-off was still running. It is to
 be resumed on its kept `build/` at the same commit, which redoes only the
 stages without a stamp.
 
@@ -105,7 +106,7 @@ counts at its stated 6 or 1 mW.
 
 - The revision's sign-off with the release bars on the recorded rows, and
   with it release 1.0 and the tag `v1.0`: `runs/028` is to be resumed at
-  the revision's stage. `m_axis_tready` meets 450 ps by 0.4 ps in
+  the revision's sign-off and own checks, then the hand-off. `m_axis_tready` meets 450 ps by 0.4 ps in
   sign-off's timing and in the project's flat timing, so nothing is left to
   spare there.
 - Sign-off's DRC runs on 442 of the top's 2,209 windows (and of the
@@ -214,7 +215,7 @@ and the revision's sign-off. Its stage times, in minutes:
 |---|---|---|---|
 | partition, synthesis to views | 35 | 52 | 58 |
 | top, synthesis to Vt swap | 93 | 151 | 156 |
-| revision | 41 | 86 | not ended at the stop |
+| revision | 41 | 86 | 77 |
 | revision's sign-off with the release bars | not run to its end (about 60 at six jobs, scaled from the top's) | 80 at nine jobs (about 110 at six) | not reached |
 | critical path | about 230 | about 400 | -- |
 
