@@ -220,8 +220,7 @@ with every flat session met and the ECO's 550 ps output delay met by
 249.8 ps on the base, DR13 at 54.3%, and DR8 in the scan shift simulation
 of all 14 chains. The top's sign-off, whose bench runs cover DR1 to DR3,
 DR10 to DR12, DR15 and DR17 to DR19 and whose ``ir`` and shift timing
-cover DR5 and DR8, passed with the release bars on the same databases in
-``runs/027`` (drop 1.787% on VDD and 1.665% on VSS against 2.0%, the
+cover DR5 and DR8, passed with the release bars in ``runs/028`` (drop 1.787% on VDD and 1.665% on VSS against 2.0%, the
 partition's 0.934% and 0.850% against 1.0% in ``runs/017``). DR9 passes in
 the model tests of CI.
 

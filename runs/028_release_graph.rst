@@ -15,17 +15,17 @@ keeps them. Those of the databases were compared with the build of
 The partition
 -------------
 
-============  =========  ==========  ==========================================
-stage         start      minutes     database (SHA-1), against ``runs/027``
-============  =========  ==========  ==========================================
-bank-synth    22:42:50   3.0         ``1_synth.odb`` 5770526a, equal
-bank-floorplan 22:45:49  1.6         ``2_floorplan.odb`` ea05b79f, equal
-bank-place    22:47:22   8.7         ``3_place.odb`` 290b905b, equal
-bank-cts      22:56:02   3.3         ``4_cts.odb`` 72d539a2, equal
-bank-route    22:59:19   35.5        ``5_route.odb`` 03c6cdb1, equal
-bank-final    23:34:47   4.4         ``6_final.odb`` 4a27c9d6, equal
-bank-views    23:39:08   2.2         the four views, equal
-============  =========  ==========  ==========================================
+================  =========  ==========  ==========================================
+stage             start      minutes     database (SHA-1), against ``runs/027``
+================  =========  ==========  ==========================================
+bank-synth        22:42:50   3.0         ``1_synth.odb`` 5770526a, equal
+bank-floorplan    22:45:49   1.6        ``2_floorplan.odb`` ea05b79f, equal
+bank-place        22:47:22   8.7         ``3_place.odb`` 290b905b, equal
+bank-cts          22:56:02   3.3         ``4_cts.odb`` 72d539a2, equal
+bank-route        22:59:19   35.5        ``5_route.odb`` 03c6cdb1, equal
+bank-final        23:34:47   4.4         ``6_final.odb`` 4a27c9d6, equal
+bank-views        23:39:08   2.2         the four views, equal
+================  =========  ==========  ==========================================
 
 The synthesized netlist (``1_2_yosys.v``) differs from that of ``runs/027``
 only in the checkout's path, which synthesis writes into each ``src``
@@ -46,18 +46,18 @@ These are the figures of ``runs/022`` to ``runs/027``.
 The top
 -------
 
-============  =========  ==========  ==========================================
-stage         start      minutes     database (SHA-1), against ``runs/027``
-============  =========  ==========  ==========================================
-top-synth     23:41:17   1.7         ``1_synth.odb`` 58bd5d14, equal
-top-floorplan 23:43:01   2.0         ``2_floorplan.odb`` 08059957, equal
-top-place     23:45:01   12.0        ``3_place.odb`` 24fc8000, equal
-top-cts       23:56:58   5.6         ``4_cts.odb`` 0a1452cb, equal
-top-route     00:02:35   60.7        ``5_route_pre_eco.odb`` ad8b2a47, equal
-top-final     01:03:15   9.3         ``6_final_pre_eco.spef`` equal
-top-eco       01:12:33   52.6        ``5_route_eco.odb`` fc2ab056, equal
-top-swap      02:05:09   12.4        ``6_final.odb`` 9d67d8c0, equal
-============  =========  ==========  ==========================================
+================  =========  ==========  ==========================================
+stage             start      minutes     database (SHA-1), against ``runs/027``
+================  =========  ==========  ==========================================
+top-synth         23:41:17   1.7         ``1_synth.odb`` 58bd5d14, equal
+top-floorplan     23:43:01   2.0         ``2_floorplan.odb`` 08059957, equal
+top-place         23:45:01   12.0        ``3_place.odb`` 24fc8000, equal
+top-cts           23:56:58   5.6         ``4_cts.odb`` 0a1452cb, equal
+top-route         00:02:35   60.7        ``5_route_pre_eco.odb`` ad8b2a47, equal
+top-final         01:03:15   9.3         ``6_final_pre_eco.spef`` equal
+top-eco           01:12:33   52.6        ``5_route_eco.odb`` fc2ab056, equal
+top-swap          02:05:09   12.4        ``6_final.odb`` 9d67d8c0, equal
+================  =========  ==========  ==========================================
 
 ``runs/027`` kept no copy of the top's extracted layout before its ECO, so
 ``6_final_pre_eco.odb`` has nothing to be compared with. Its SPEF equals
@@ -142,3 +142,34 @@ netlist equal those of ``runs/027``, its SPEF differs only in ``*DATE``,
 and ``strmcmp`` finds its GDS equal, as it does the top's. At 03:34:59 the
 revision's sign-off with the release bars (six jobs) and its own checks
 started beside the top's sign-off.
+
+The top's sign-off
+------------------
+
+The top's sign-off with the release bars ran from 02:17:31 to 04:19 (122
+minutes at five jobs, DRC alone about 100 of them on 442 of 2,209
+windows)::
+
+    SIGNOFF PASS rmc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    setup_slack_ns=0.039301 hold_slack_ns=0.014851 power_mw=718.78 cell_area_um2=3692.3
+    PASS goals 2 of 2; PASS record 21 of 21
+
+These are the figures of ``runs/024`` and ``runs/027``.
+
+Stopped at the end of the session
+---------------------------------
+
+The working session ended at about 04:25, while the revision's sign-off
+(started 03:34:59) and its own checks were running, so the make was
+stopped there and gives no verdict on the revision yet. The revision's own
+checks had passed flat timing before the stop (setup +0.4 ps at SS,
+``m_axis_tready`` at 450 ps, hold +11.3 ps at FF, every session met), as
+in ``runs/027``. Nothing that ended was lost: the stamps of the 16 flow
+stages, the two sign-off runs and the base's own checks stand, so
+``make release`` at ``e1adf1c`` on the kept ``build/`` redoes only
+``signoff-revision``, ``own-checks-eco`` and ``handoff``. That resumption,
+the revision's verdict and the release are still to come.
+
+The critical path so far: the partition 58 minutes, the top to its Vt swap
+156, the revision 77; the revision's sign-off at six jobs is expected to
+take about 110 on this machine (80 at nine jobs in ``runs/027``).

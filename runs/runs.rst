@@ -462,10 +462,10 @@ without macros. DRC is the router's marker count.
      - ``028_release_graph.rst``
    * - 028 release
      - rmc_top
-     - the same run: every database equal to 027 up to the Vt swap; every own check passes with the figures of 027; sign-off with the release bars still running at the stop
-     - --
+     - the same run: every database equal to 027 up to the Vt swap; every own check passes with the figures of 027; SIGNOFF PASS with the release bars
+     - +39.3
      - 0
-     - --
+     - +14.9
      - 0
      - 0
      - 3,692.3

@@ -31,19 +31,19 @@ Release 1.0 has not been made. The release run `runs/028` (`make release`
 from a clean clone of commit `e1adf1c`, the first with the stage graph of
 `flow.mk`) rebuilt every stage of both levels with the databases of
 `runs/027`, SHA-1 for SHA-1, and the revision with the same database too.
-It was stopped at the end of the working session while the revision's
-sign-off was still running. It is to
+The partition and the top passed sign-off with the release bars. The run
+was stopped at the end of the working session while the revision's
+sign-off and own checks were still running. It is to
 be resumed on its kept `build/` at the same commit, which redoes only the
 stages without a stamp.
 
 - `rmc_bank`: **SIGNOFF PASS** with the release bars (29 passed,
   `runs/028`): setup +47.2 ps, hold +11.4 ps, die 103.464 x 206.28 um
   (21,343 um2), 54.3% utilization, 88.4 mW (estimate).
-- `rmc_top`: its sign-off with the release bars was running at the stop;
-  its last verdict is **SIGNOFF PASS** (30 passed, DRC among them,
-  `runs/027`, on the same databases): setup +39.3 ps at SS, hold +14.9 ps
-  at FF, static drop 1.787% on VDD and 1.665% on VSS, power 718.8 mW
-  (estimates). Die 466.128 x 460.08 um (214,456 um2).
+- `rmc_top`: **SIGNOFF PASS** with the release bars (30 passed, DRC among
+  them, `runs/028`): setup +39.3 ps at SS, hold +14.9 ps at FF, power
+  718.8 mW, static drop 1.787% on VDD and 1.665% on VSS (`runs/027`, same
+  databases), all estimates. Die 466.128 x 460.08 um (214,456 um2).
 - `rmc_top_eco`: not signed off. Its last full sign-off with the release
   bars (`runs/027`) passed 30 checks and failed `record` alone, for want of
   a row in `runs/signoff.csv`, whose rows have since been recorded. Its
