@@ -19,7 +19,7 @@ The partition
 stage             start      minutes     database (SHA-1), against ``runs/027``
 ================  =========  ==========  ==========================================
 bank-synth        22:42:50   3.0         ``1_synth.odb`` 5770526a, equal
-bank-floorplan    22:45:49   1.6        ``2_floorplan.odb`` ea05b79f, equal
+bank-floorplan    22:45:49   1.6         ``2_floorplan.odb`` ea05b79f, equal
 bank-place        22:47:22   8.7         ``3_place.odb`` 290b905b, equal
 bank-cts          22:56:02   3.3         ``4_cts.odb`` 72d539a2, equal
 bank-route        22:59:19   35.5        ``5_route.odb`` 03c6cdb1, equal
