@@ -216,7 +216,7 @@ and the revision's sign-off. Its stage times, in minutes:
 | partition, synthesis to views | 35 | 52 | 58 |
 | top, synthesis to Vt swap | 93 | 151 | 156 |
 | revision | 41 | 86 | 77 |
-| revision's sign-off with the release bars | not run to its end (about 60 at six jobs, scaled from the top's) | 80 at nine jobs (about 110 at six) | not reached |
+| revision's sign-off with the release bars | not run to its end (about 60 at six jobs, scaled from the top's) | 80 at nine jobs (about 110 at six) | running at the stop |
 | critical path | about 230 | about 400 | -- |
 
 Beside the path, the partition's sign-off took 19 and 29 minutes and the
