@@ -82,9 +82,14 @@ plusargs in ``design.json``.
      - serious
      - Each output port keeps its own buffer beside its output register.
        The ECO moves the pins, upsizes those buffers in place and reroutes
-       on M7, and moves or adds no cell. The base keeps those M7 tracks free.
-     - the ECO revision's own sign-off run with its ``[frozen]`` table
-       (``runs/028``)
+       on M7, which the base keeps free. Only ``m_axis_tready``, whose wires
+       now cross about 245 um, gets new cells: a strong buffer at each of
+       its 8 pins and one repeater each (16 added, 24 of the base's hold
+       buffers on those nets removed); sized cells that no longer fit move
+       to the nearest legal site (112 moved).
+     - the revision's sign-off with the release bars: its ``[frozen]``
+       table, ``eco_changed_pct`` at most 5 and timing at 550 ps and 450 ps
+       (``runs/028``: SIGNOFF PASS, 0.46% added or moved)
    * - DR7
      - Nothing balanced the eight gated partition branches, each with about
        230 ps of partition latency, against the top's own flip-flops. The
@@ -224,14 +229,12 @@ cover DR5 and DR8, passed with the release bars in ``runs/028`` (drop 1.787% on 
 partition's 0.934% and 0.850% against 1.0% in ``runs/017``). DR9 passes in
 the model tests of CI.
 
-DR6 is open. The base puts a port buffer of its own beside each output
-register and gathers the output slices at the spine's east end, under the
-revision's pin band, and the revision moves the pins, upsizes those buffers
-and reroutes on M7. On the final base of ``runs/027`` sign-off's timing met
-the outputs by 156.1 ps and ``m_axis_tready`` by 0.4 ps, and every check of
-the revision's sign-off with the release bars passed but ``record``, which
-had no row of its figures. DR6 closes when the revision's sign-off in
-``runs/028`` passes on the recorded rows.
+DR6 is closed by the revision's sign-off with the release bars in
+``runs/028`` (SIGNOFF PASS, 31 passed, ``record`` 22 of 22 on the recorded
+rows): the outputs meet 550 ps by 156.1 ps and ``m_axis_tready`` meets
+450 ps by 0.4 ps at SS, hold is met by 14.0 ps at FF, the frozen ports,
+logic, clock tree and outline show no change, and 0.46% of the base's
+cells were added or moved against the goal of 5%.
 
 Cases that were worked through and found sound: the read window across the
 four banks for odd starts, row wraps and both record edges; throughput

@@ -173,3 +173,123 @@ the revision's verdict and the release are still to come.
 The critical path so far: the partition 58 minutes, the top to its Vt swap
 156, the revision 77; the revision's sign-off at six jobs is expected to
 take about 110 on this machine (80 at nine jobs in ``runs/027``).
+
+Resumed on the kept build
+-------------------------
+
+The next working session found the run's ``build/`` in place under
+``/var/cache``, with the stamps of the 16 flow stages, both base sign-offs
+and the base's own checks. A fresh clone of ``e1adf1c`` was given that
+folder as its ``build/``, and ``make -n release`` there listed three
+stages and nothing else::
+
+    stage own-checks-eco: would run (missing; key 6f51ce867e4361e120c1587116991d4d93d3f232)
+    stage signoff-revision: would run (missing; key a040a9b62c2ccf078c0b3df675c19a4dd3165a93)
+    stage handoff: would run (missing; key d85f3e0c84a4025013f56cd53749336af2a7df90)
+
+No flow stage and no base sign-off was on the list, so nothing of the
+base's verdict was redone. ``make release ECO_SIGNOFF_JOBS=8`` started at
+05:03:32. The top's sign-off had ended, so the revision's sign-off took
+eight jobs in place of six; the job count is part of that stage's key
+(``a040a9b6`` at six, ``8be051ba`` at eight), and it changes no layout and
+no figure: every figure below equals that of ``runs/027``, which ran at
+nine jobs.
+
+================  =========  ==========  ==========================================
+stage             start      minutes     result
+================  =========  ==========  ==========================================
+own-checks-eco    05:03:36   57.0        all eight targets pass (below)
+signoff-revision  05:03:36   90.1        SIGNOFF PASS with the release bars
+handoff           06:00:37   11.0        25 files, every view read back
+================  =========  ==========  ==========================================
+
+The revision's sign-off
+-----------------------
+
+Sign-off with the release bars, eight jobs, ``build/signoff/rmc_top_eco``
+(DRC 5,385 s of it, on 442 of 2,209 windows)::
+
+    SIGNOFF PASS rmc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    setup_slack_ns=0.000446 hold_slack_ns=0.014021 power_mw=719.43 cell_area_um2=3702.1
+    eco_changed_pct=0.46468 cells_added=16 cells_moved=112 cells_resized=142 cells_removed=24
+    PASS goals 3 of 3; PASS record 22 of 22
+
+The checks that the release asks to see by name, as sign-off printed them:
+
+- setup at SS in func: +0.446 ps, ``m_axis_tready[5]`` to
+  ``u_out_edge_5/u_slice/skid_data[5]`` (``m_axis_tready`` at 450 ps);
+  ``m_axis_*`` outputs at 550 ps: +156.05 ps at SS,
+  ``m_data[29]`` of ``u_out_edge_7`` to ``m_axis_tdata[253]``;
+- hold in func: +14.021 ps at FF, +25.5 ps at TT, +26.8 ps at SS; in shift
+  the same at each corner; shift setup +340.97 ps at SS;
+- the ECO's share: ``eco_changed_pct`` 0.46468 (at most 5): 16 cells added
+  and 112 moved of the base's 27,546;
+- frozen: ports, logic, clock tree and outline, 0 changes each;
+- ``record``: 22 of 22 figures equal the rows of ``runs/signoff.csv``;
+- clocks: port skew 19.7 ps of 50 at SS, clock slew 27.4 ps of 60 at TT;
+  static drop 1.787% on VDD and 1.666% on VSS (at most 2%).
+
+The revision's own checks
+-------------------------
+
+``make own-checks-eco`` (three threads) on the same layout::
+
+    PASS xcheck: control outputs known from 10 cycles after each reset
+    PASS depth rmc_top
+    PASS depth rmc_bank
+    PASS vt rmc_top
+    PASS scan-top 10 chains shift exactly, longest 4355 flops
+    PASS flat-timing: slow/func: setup 0.4 ps, hold 26.8 ps; fast/func: hold 11.3 ps; slow/shift: setup 702.1 ps,
+         hold 48.6 ps; fast/shift: hold 19.3 ps; slow/shift-free: setup 341.0 ps, hold 26.8 ps; fast/shift-free: hold 11.3 ps
+    PASS clock-tree: slow/func: insertion 569.9 ps, skew 71.2 ps; fast/func: insertion 408.6 ps, skew 76.8 ps
+    PASS flat-slew: slow/func: worst slew 274.3 ps; fast/func: worst slew 221.0 ps
+    PASS idle-power at SS: 6.95% of full load (limit 15%)
+
+The flat timing session ``slow/func`` holds the revision's own constraints,
+``m_axis_tready`` at 450 ps and the outputs at 550 ps, so its setup figure
+(+0.4 ps) is also the ECO's output budget; the SLVT share is the ``vt``
+line. These are the figures of ``runs/027``.
+
+The hand-off
+------------
+
+``make handoff`` wrote the views of both revisions of the top and of the
+partition, 25 files with their SHA-256 in ``build/handoff/MANIFEST``, and
+read each back::
+
+    PASS handoff-check rmc_bank LEF and Liberty
+    PASS handoff-check rmc_top LEF and Liberty
+    PASS handoff-check rmc_top func constraints, netlist and parasitics
+    PASS handoff-check rmc_top shift constraints, netlist and parasitics
+    PASS handoff-check rmc_top LEF and Liberty
+    PASS handoff-check rmc_top func constraints, netlist and parasitics
+    PASS handoff-check rmc_top shift constraints, netlist and parasitics
+    PASS handoff: 25 files in build/handoff/MANIFEST
+
+(the second group of three is the revision's, whose cell is also named
+``rmc_top``). Each top's Liberty views were written one corner a session.
+
+After the run, ``make stages SIGNOFF_FLAGS=--release ECO_SIGNOFF_JOBS=8``
+in the clone listed all 22 stages as current. Without
+``ECO_SIGNOFF_JOBS=8`` it lists ``signoff-revision`` as changed, since the
+committed count is six: a later ``make release`` on this build at the
+committed settings would run the revision's sign-off again.
+
+Critical path and wall time
+---------------------------
+
+================================  ==========
+on the critical path              minutes
+================================  ==========
+partition, synthesis to views     58
+top, synthesis to Vt swap         156
+revision                          77
+revision's sign-off, eight jobs   90
+total                             381
+================================  ==========
+
+That is 6.4 hours. The run itself took 7.2 hours of machine time: 22:42:50
+to the stop at about 04:25, in which the revision's sign-off ran for 50
+minutes and was lost at the stop, and 05:03:32 to 06:33:39 once resumed.
+The resumed part redid the revision's sign-off and own checks from their
+start, since a stage is stamped only when it ends.

@@ -472,11 +472,11 @@ without macros. DRC is the router's marker count.
      - ``028_release_graph.rst``
    * - 028 release
      - rmc_top_eco
-     - the same run: database equal to 027, own checks and sign-off with the release bars running at the stop; to be resumed on the kept build
-     - --
-     - --
-     - --
-     - --
-     - --
-     - --
+     - the same run, resumed on the kept build at ``e1adf1c`` (only ``signoff-revision``, ``own-checks-eco`` and ``handoff`` redone): database equal to 027; every own check passes; SIGNOFF PASS with the release bars, 31 passed, ``record`` 22 of 22; hand-off of both revisions and the partition
+     - +0.4 (tready at 450 ps), +156.1 (outputs at 550 ps)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 3,702.1
      - ``028_release_graph.rst``

@@ -27,15 +27,16 @@ each). Run records are in `runs/`, with `runs/runs.rst` as their index.
 
 ## Status
 
-Release 1.0 has not been made. The release run `runs/028` (`make release`
-from a clean clone of commit `e1adf1c`, the first with the stage graph of
-`flow.mk`) rebuilt every stage of both levels with the databases of
-`runs/027`, SHA-1 for SHA-1, and the revision with the same database too.
-The partition and the top passed sign-off with the release bars. The run
-was stopped at the end of the working session while the revision's
-sign-off and own checks were still running. It is to
-be resumed on its kept `build/` at the same commit, which redoes only the
-stages without a stamp.
+**Release 1.0 is commit `e1adf1c`, tagged `v1.0`.** The release run
+`runs/028` (`make release` from a clean clone of that commit, the first with
+the stage graph of `flow.mk`, with an empty `build/`) rebuilt every stage of
+both levels and the revision with the databases of `runs/027`, SHA-1 for
+SHA-1. It was stopped at the end of a working session during the revision's
+sign-off and resumed on its kept `build/` at the same commit, where
+`make -n release` listed only the revision's sign-off, its own checks and
+the hand-off; those three ran and nothing else was redone. Commits after the
+tag add records and documents, and diagnostics (`diag/`) that are in no
+stage's key.
 
 - `rmc_bank`: **SIGNOFF PASS** with the release bars (29 passed,
   `runs/028`): setup +47.2 ps, hold +11.4 ps, die 103.464 x 206.28 um
@@ -44,15 +45,16 @@ stages without a stamp.
   them, `runs/028`): setup +39.3 ps at SS, hold +14.9 ps at FF, power
   718.8 mW, static drop 1.787% on VDD and 1.665% on VSS (`runs/027`, same
   databases), all estimates. Die 466.128 x 460.08 um (214,456 um2).
-- `rmc_top_eco`: not signed off. Its last full sign-off with the release
-  bars (`runs/027`) passed 30 checks and failed `record` alone, for want of
-  a row in `runs/signoff.csv`, whose rows have since been recorded. Its
-  figures there: `m_axis_tready` at 450 ps +0.4 ps, outputs at 550 ps
-  +156.1 ps, hold +14.0 ps at FF, 0.46% of the base's cells added or moved
-  (goal 5%), static drop 1.787% and 1.666%, power 719.4 mW (estimates).
-- The own checks of the base passed on the layouts of `runs/028`
-  (all 13 `make own-checks` targets, with the figures of `runs/027`); those of the revision passed on the same layout in
-  `runs/027`.
+- `rmc_top_eco`: **SIGNOFF PASS** with the release bars (31 passed,
+  `record` 22 of 22, `runs/028`): `m_axis_tready` at 450 ps +0.4 ps,
+  outputs at 550 ps +156.1 ps, hold +14.0 ps at FF, frozen ports, logic,
+  clock tree and outline unchanged, 0.46% of the base's cells added or
+  moved (goal 5%), static drop 1.787% and 1.666%, power 719.4 mW
+  (estimates).
+- Every own check passed on the layouts of `runs/028`: all 13
+  `make own-checks` targets on the base and all 8 `make own-checks-eco`
+  targets on the revision. `make handoff` wrote and read back the views of
+  both revisions and the partition (25 files in its MANIFEST).
 
 The RTL is frozen at commit `03a49f3` (`doc/plan.rst`, "RTL freeze").
 `signoff/pending` lists every miss that is still open, each with its figure
@@ -104,24 +106,24 @@ counts at its stated 6 or 1 mW.
 
 ## Open items
 
-- The revision's sign-off with the release bars on the recorded rows, and
-  with it release 1.0 and the tag `v1.0`: `runs/028` is to be resumed at
-  the revision's sign-off and own checks, then the hand-off. `m_axis_tready` meets 450 ps by 0.4 ps in
-  sign-off's timing and in the project's flat timing, so nothing is left to
-  spare there.
+- `m_axis_tready` meets 450 ps by 0.4 ps in the revision, in sign-off's
+  timing and in the project's flat timing, so nothing is left to spare
+  there.
 - Sign-off's DRC runs on 442 of the top's 2,209 windows (and of the
   revision's) and on 47 of the partition's 231, so the other windows have
   not been checked by it. Four more draws of the partition's windows
   (`--seed 1` to `4`) passed in `runs/027`; how far the draws overlap was
   not counted, and the top's windows were not drawn again.
-- A release takes close to seven hours on the slower of the two machines
-  it has run on (see "Build graph"), so it must start early in a working
-  session or be resumed in the next.
+- A release takes about six and a half hours on the slower of the two
+  machines it has run on (381 minutes on the critical path of `runs/028`,
+  see "Build graph"), so it must start early in a working session or be
+  resumed in the next.
 - The revision's detailed routing also changed the wires of 30 nets that
-  its ECO did not list, 26 of them clock nets in the middle of the spine,
-  75 to 200 um from any change (`scripts/eco_changes.tcl` on the layouts of
+  its ECO did not list, most of them clock nets in the middle of the spine,
+  far from any change (`scripts/eco_changes.tcl` on the layouts of
   `runs/027`). The frozen clock tree (cells and connections) and every
-  timing check of the revision pass, and the cause has not been traced.
+  timing check of the revision pass; the cause is being traced on a copy,
+  and the released layout stays as it is.
 - Mutants: 3 of 30 survive at the top and 1 of 30 and 1 of 20 in the
   partition. Each is argued equivalent at the ports in `runs/013`, backed by
   36 hashed bench runs; none is proved, and sign-off has no way to list one.
@@ -216,10 +218,16 @@ and the revision's sign-off. Its stage times, in minutes:
 | partition, synthesis to views | 35 | 52 | 58 |
 | top, synthesis to Vt swap | 93 | 151 | 156 |
 | revision | 41 | 86 | 77 |
-| revision's sign-off with the release bars | not run to its end (about 60 at six jobs, scaled from the top's) | 80 at nine jobs (about 110 at six) | running at the stop |
-| critical path | about 230 | about 400 | -- |
+| revision's sign-off with the release bars | not run to its end (about 60 at six jobs, scaled from the top's) | 80 at nine jobs (about 110 at six) | 90 at eight jobs, once resumed |
+| critical path | about 230 | about 400 | 381 |
 
 Beside the path, the partition's sign-off took 19 and 29 minutes and the
 top's 63 and 112 (six jobs), and each revision's own checks about an hour.
-So a release takes about four hours on the faster machine and close to
-seven on the slower one, and has to start early in a working day.
+So a release takes about four hours on the faster machine and six and a
+half on the slower one, and has to start early in a working day. The
+release run `runs/028` took 7.2 hours of machine time, since the revision's
+sign-off had run for 50 minutes when the session ended and started again
+from its beginning once resumed. The job counts are part of the sign-off
+stages' keys: the revision's sign-off of `runs/028` ran at eight, so on
+that build `make stages` lists it as changed unless `ECO_SIGNOFF_JOBS=8`
+is given.
