@@ -81,6 +81,7 @@ include checks.mk
 include eco.mk
 include handoff.mk
 include flow.mk
+include diag.mk
 
 # Continuous integration
 PYTHON ?= /usr/bin/python3

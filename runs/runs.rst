@@ -480,3 +480,13 @@ without macros. DRC is the router's marker count.
      - 0
      - 3,702.1
      - ``028_release_graph.rst``
+   * - 029 trace
+     - rmc_top_eco
+     - the revision's detailed routing repeated on copies of the layouts of 028 with a database after each iteration: its repair iterations 3 and 5 rerouted 22 clock nets and 8 signal nets outside the ECO's list, for markers that hold the clock tree's rule at those nets' pin wires; with the rule held off for routed clock nets, every clock wire stays as in the base (not extracted or signed off)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - ``029_route_trace.rst``

@@ -118,12 +118,18 @@ counts at its stated 6 or 1 mW.
   machines it has run on (381 minutes on the critical path of `runs/028`,
   see "Build graph"), so it must start early in a working session or be
   resumed in the next.
-- The revision's detailed routing also changed the wires of 30 nets that
-  its ECO did not list, most of them clock nets in the middle of the spine,
-  far from any change (`scripts/eco_changes.tcl` on the layouts of
-  `runs/027`). The frozen clock tree (cells and connections) and every
-  timing check of the revision pass; the cause is being traced on a copy,
-  and the released layout stays as it is.
+- The revision's detailed routing changed the wires of 30 nets that its
+  ECO did not list: 22 clock nets in the middle of the spine and down its
+  trunk (21 of them with the clock tree's non-default rule) and 8 signal
+  nets beside them or beside the ECO's wires (`runs/029`). The router's
+  repair iterations 3 and 5 ripped them up, for markers that hold the
+  rule's 36 nm spacing at pin wires 18 to 27 nm from the rails, wires that
+  the LEF and sign-off accept. Every clock arrival came 0.5 to 2.5 ps
+  earlier at SS and FF. With the rule held off, for the routing only, on
+  clock nets that keep their wires, a trace of the same routing left every
+  clock wire as in the base; that change to `flow/rmc_top_eco/eco.tcl`,
+  and a new sign-off of the revision, is the first job after 1.0. The
+  released layout is unchanged.
 - Mutants: 3 of 30 survive at the top and 1 of 30 and 1 of 20 in the
   partition. Each is argued equivalent at the ports in `runs/013`, backed by
   36 hashed bench runs; none is proved, and sign-off has no way to list one.
@@ -158,6 +164,7 @@ what it does not measure.
 | `make stages`, `make -n release` | which stages are current and which would run, and why, without running any |
 | `make eco-revision-trial ECO_BASE_ODB=... ECO_BASE_SPEF=...` | the revision's script up to its timing estimates on a copy of any routed top, in a folder of its own; it writes no database (`RMC_ECO_PORT_LAYERS` holds the port nets' first global route to a layer range) |
 | `make handoff`, `make pin-orders` | the hand-off views of each revision and the partition, with a MANIFEST, and the pin orders written from the layouts (`handoff.mk`, `doc/integration.rst`) |
+| `make trace-revision-route` | the revision's script on a copy up to its detailed routing, then the router alone from there, with a database after each iteration (`TRACE_SNAPSHOTS=1`) or with the clock tree's rule held off for routed clock nets (`TRACE_HOLD_CLOCKS=1`); `diag/route_diff.py` and `diag/clock_latency.tcl` compare the results (`diag.mk`, `runs/029`) |
 | `make report-input-slew-bank` | what the wire from each partition input to its first cell adds to its slew, which sets the views' input limit |
 | `make own-checks` | the project's own scripts on the final layouts: floorplan checks, four-state reset, pipeline depths, SLVT share, scan shift at both levels, flat timing, skew and insertion, the ECO's output budget, flat slew and idle power at SS |
 | `make check-selftest` | every own check on a committed bad input in `tests/cases/`, which it must fail |
