@@ -11,7 +11,8 @@ and the register ring node, in ASAP7 at 1.0 GHz.
 ![rmc_top routed](doc/images/rmc_top_routed.png)
 
 The top's final layout of `runs/024` (flow of commit `e709f05`, its ECO
-stage included): eight partitions in two rows, the spine between them with
+stage included; `runs/027` and the release run `runs/028` rebuilt the same
+database): eight partitions in two rows, the spine between them with
 the stream slices and control, the output slices at its east end
 (`make image-top STAGE=6_final`). The output-bus revision, with the
 `m_axis_*` pins on the east half of the north edge, is drawn with what
@@ -64,8 +65,9 @@ and cause; it is empty.
 
 Figures come from the layouts that `runs/027` rebuilt from a clean checkout
 (flow of commit `5d721d4`). `runs/028` rebuilt every database of both
-levels with the same SHA-1 from commit `e1adf1c`, and its sign-off and own
-check figures for the base equal those below. Where `runs/027` did not
+levels and the revision with the same SHA-1 from commit `e1adf1c` (release
+1.0), and its sign-off and own check figures for the base and the revision
+equal those below. Where `runs/027` did not
 measure a figure again, the row names the earlier run that measured the
 same layout: `runs/026` and `runs/027` rebuilt the partition of `runs/022`
 and the top of `runs/024` with the same router and ECO logs, pass for pass,
@@ -183,7 +185,9 @@ own; the first run's log is kept as `build/ci/function_*.first.log`.
 CI aims at 20 minutes. It does not place the top, and runs the partition's
 bench checks and the selftests beside the flow. A run of `.ci/run` on a
 clean clone of commit `e1adf1c` with an empty HOME passed all 12 steps in
-20 minutes, beside the release run of `runs/028` on the same machine.
+20 minutes, beside the release run of `runs/028` on the same machine, and
+one on a clean clone of `1ca50fe` (the release's records and `diag/`) in
+23 minutes, beside nothing else.
 
 `build/` is where every run writes. It is best made a link to a cache folder
 outside the checkout.
