@@ -275,6 +275,23 @@ in the clone listed all 22 stages as current. Without
 committed count is six: a later ``make release`` on this build at the
 committed settings would run the revision's sign-off again.
 
+Worst paths
+-----------
+
+Sign-off's worst setup path at SS and hold path at FF, func mode, at each
+level of this run:
+
+- ``rmc_bank``: setup +47.2 ps, ``u_delay_gen/descriptor_index[0]`` to
+  ``u_cfg_node/table_value_q[3]``; hold +11.4 ps, ``u_store/write_word_q[51]``
+  to the write data of an SRAM (``g_set[1].g_bank[1]``, ``wd_in[51]``);
+- ``rmc_top``: setup +39.3 ps, ``u_cfg_ctrl/cfg_addr[0]`` to
+  ``u_cfg_ctrl/result_rdata[14]``; hold +14.9 ps, ``u_bank_2/m_axis_tuser[0]``
+  to ``u_out_near_2/skid_data[32]``;
+- ``rmc_top_eco``: setup +0.4 ps, ``m_axis_tready[5]`` to
+  ``u_out_edge_5/u_slice/skid_data[5]``; hold +14.0 ps,
+  ``u_out_near_7/m_data[34]`` to the scan input of
+  ``u_out_near_3/skid_data[19]``.
+
 Critical path and wall time
 ---------------------------
 
