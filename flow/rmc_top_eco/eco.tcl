@@ -640,5 +640,29 @@ if {![env_var_equals RMC_ECO_PORT_GUIDES 0]} {
 }
 
 source $::env(PROJECT_ROOT)/flow/lib/eco_route.tcl
+
+# The clock tree is frozen in the ECO. The router draws a net with a
+# non-default rule tapered at its pins, and in a later run holds those same
+# wires to the rule's spacing: it marks pin wires that the LEF accepts and
+# its repair iterations reroute the clock nets (runs/029). So the clock nets
+# that keep their wires route without their rule, and get it back as soon
+# as each detailed_route of eco_detailed_route returns.
+rename detailed_route eco_route_cmd
+proc detailed_route {args} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && $rule ne "NULL"} {
+      $net setNonDefaultRule NULL
+      lappend held $net $rule
+    }
+  }
+  utl::info FLW 1033 "[expr {[llength $held] / 2}] routed clock nets route without their non-default rule."
+  set status [catch {eco_route_cmd {*}$args} result options]
+  foreach {net rule} $held {
+    $net setNonDefaultRule $rule
+  }
+  return -options $options $result
+}
 eco_detailed_route
 orfs_write_sdc [file rootname $::env(ECO_OUT)].sdc
