@@ -233,6 +233,6 @@ routing). From the same ``pre_route.odb``:
   a clock wire would hold it to the LEF's spacing only.
 
 This database was not extracted, timed or signed off: it only shows what
-the change does to the wires. The change is the first job after release
-1.0; it rebuilds and signs off the revision again, and the layout released
+the change does to the wires. The change was then made in the revision's
+script and that revision signed off in ``runs/030``; the layout released
 as 1.0 stays as it is.

@@ -490,3 +490,13 @@ without macros. DRC is the router's marker count.
      - 0
      - --
      - ``029_route_trace.rst``
+   * - 030 revision
+     - rmc_top_eco
+     - the revision with its routed clock nets routed without the rule, on a copy of the build of 028: every clock wire as in the base, every own check passes, SIGNOFF PASS with the release bars (31 passed, ``record`` 22 of 22); not from a clean checkout
+     - +0.5 (tready at 450 ps), +156.1 (outputs at 550 ps)
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 3,702.1
+     - ``030_clock_hold_revision.rst``

@@ -36,8 +36,9 @@ SHA-1. It was stopped at the end of a working session during the revision's
 sign-off and resumed on its kept `build/` at the same commit, where
 `make -n release` listed only the revision's sign-off, its own checks and
 the hand-off; those three ran and nothing else was redone. Commits after the
-tag add records and documents, and diagnostics (`diag/`) that are in no
-stage's key.
+tag add records and documents, diagnostics (`diag/`) that are in no
+stage's key, and from `1cc23f9` the revision's clock wires held as in the
+base (`runs/030`, signed off but not yet released).
 
 - `rmc_bank`: **SIGNOFF PASS** with the release bars (29 passed,
   `runs/028`): setup +47.2 ps, hold +11.4 ps, die 103.464 x 206.28 um
@@ -120,18 +121,18 @@ counts at its stated 6 or 1 mW.
   machines it has run on (381 minutes on the critical path of `runs/028`,
   see "Build graph"), so it must start early in a working session or be
   resumed in the next.
-- The revision's detailed routing changed the wires of 30 nets that its
-  ECO did not list: 22 clock nets in the middle of the spine and down its
-  trunk (21 of them with the clock tree's non-default rule) and 8 signal
-  nets beside them or beside the ECO's wires (`runs/029`). The router's
-  repair iterations 3 and 5 ripped them up, for markers that hold the
-  rule's 36 nm spacing at pin wires 18 to 27 nm from the rails, wires that
-  the LEF and sign-off accept. Every clock arrival came 0.5 to 2.5 ps
-  earlier at SS and FF. With the rule held off, for the routing only, on
-  clock nets that keep their wires, a trace of the same routing left every
-  clock wire as in the base; that change to `flow/rmc_top_eco/eco.tcl`,
-  and a new sign-off of the revision, is the first job after 1.0. The
-  released layout is unchanged.
+- Release 1.0's revision has the wires of 30 nets rerouted outside its
+  ECO's list: 22 clock nets in the middle of the spine and down its trunk
+  (21 of them with the clock tree's non-default rule) and 8 signal nets
+  beside them or beside the ECO's wires (`runs/029`). The router's repair
+  iterations 3 and 5 ripped them up, for markers that hold the rule's
+  36 nm spacing at pin wires 18 to 27 nm from the rails, wires that the
+  LEF and sign-off accept; every clock arrival came 0.5 to 2.5 ps earlier.
+  Since commit `1cc23f9` the revision routes its routed clock nets without
+  the rule (`flow/rmc_top_eco/eco.tcl`): that revision keeps every clock
+  wire of the base and passed sign-off with the release bars and every own
+  check in `runs/030`, on the release run's databases and not from a clean
+  checkout. A release of it from a clean checkout is still to be made.
 - Mutants: 3 of 30 survive at the top and 1 of 30 and 1 of 20 in the
   partition. Each is argued equivalent at the ports in `runs/013`, backed by
   36 hashed bench runs; none is proved, and sign-off has no way to list one.
