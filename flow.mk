@@ -275,7 +275,12 @@ signoff-bank_OUT = $(SIGNOFF_OUT)/rmc_bank.log
 stage-cmd-signoff-bank:
 	$(call signoff_cmd,rmc_bank,$(BANK_SIGNOFF_JOBS))
 
+# The top's and the revision's sign-off read the partition's own sign-off
+# report: its check 'levels' needs that run to have passed on the same GDS,
+# and each partition counts in 'power' with that run's figure. Started
+# beside it, they find its folder emptied and fail both (runs/032).
 signoff-top_UP = top-swap bank-views bank-final
+signoff-top_AFTER = signoff-bank
 signoff-top_FILES = $(SIGNOFF_FILES)
 signoff-top_SETTINGS = flags=$(SIGNOFF_FLAGS)
 signoff-top_THREADS = $(TOP_SIGNOFF_JOBS)
@@ -284,6 +289,7 @@ stage-cmd-signoff-top:
 	$(call signoff_cmd,rmc_top,$(TOP_SIGNOFF_JOBS))
 
 signoff-revision_UP = revision top-swap bank-views bank-final
+signoff-revision_AFTER = signoff-bank
 signoff-revision_FILES = $(SIGNOFF_FILES)
 signoff-revision_SETTINGS = flags=$(SIGNOFF_FLAGS)
 signoff-revision_THREADS = $(ECO_SIGNOFF_JOBS)
