@@ -28,7 +28,7 @@ plusargs in ``design.json``.
        synchronizer resets high.
      - bench run ``test=ring_reset``: ring_clk reset during a partition
        read, a write in the first ring cycle after it, then a read back
-       (sign-off ``bench`` of ``rmc_top``, ``runs/028``)
+       (sign-off ``bench`` of ``rmc_top``, ``runs/032``)
    * - DR2
      - A record without TLAST at beat 512 was closed there and the beats up
        to the next TLAST were dropped. Every later record took the wrong
@@ -40,7 +40,7 @@ plusargs in ``design.json``.
        rule, and ``frame_start`` clears the counters.
      - bench run ``test=records``: missing TLAST, early TLAST and a foreign
        channel in one frame, then a clean frame checked exactly (sign-off
-       ``bench``, ``runs/028``)
+       ``bench``, ``runs/032``)
    * - DR3
      - A start written while records of the last frame were still stored
        gave those records the new frame's walk and phase terms and counted
@@ -51,7 +51,7 @@ plusargs in ``design.json``.
        descriptor when it arrives.
      - bench run ``test=start_busy``: start written while output is held
        back, stored records checked against the old frame's terms (sign-off
-       ``bench``, ``runs/028``)
+       ``bench``, ``runs/032``)
    * - DR4
      - A register ring threaded through the eight partitions put a
        partition's ``cfg_in`` ten or more cycles from the ring pins, and a
@@ -62,7 +62,7 @@ plusargs in ``design.json``.
        into one register.
      - the pipeline-depth script on the top's netlist (ring and stream paths
        from the top's pins to partition ports), ``make own-checks`` in
-       ``runs/028``
+       ``runs/032``
    * - DR5
      - A partition's IR run fed over its whole M6 pins sees no drop along
        M6, and with M7 straps placed without regard to the partition's grid
@@ -74,7 +74,7 @@ plusargs in ``design.json``.
        column, and the partition's IR run is fed only where those straps
        cross its M6 pins.
      - sign-off ``ir`` on ``rmc_bank`` with those feed points, and on
-       ``rmc_top`` (``runs/028``)
+       ``rmc_top`` (``runs/032``)
    * - DR6
      - Moving about 350 port buffers into a north-east corridor for the ECO
        left each output register driving about 250 um, and the path came to
@@ -84,12 +84,12 @@ plusargs in ``design.json``.
        The ECO moves the pins, upsizes those buffers in place and reroutes
        on M7, which the base keeps free. Only ``m_axis_tready``, whose wires
        now cross about 245 um, gets new cells: a strong buffer at each of
-       its 8 pins and one repeater each (16 added, 24 of the base's hold
+       its 8 pins and one repeater each (16 added, 27 of the base's
        buffers on those nets removed); sized cells that no longer fit move
-       to the nearest legal site (112 moved).
+       to the nearest legal site (68 moved in release 1.1).
      - the revision's sign-off with the release bars: its ``[frozen]``
        table, ``eco_changed_pct`` at most 5 and timing at 550 ps and 450 ps
-       (``runs/028``: SIGNOFF PASS, 0.46% added or moved)
+       (``runs/032``: SIGNOFF PASS, 0.31% added or moved)
    * - DR7
      - Nothing balanced the eight gated partition branches, each with about
        230 ps of partition latency, against the top's own flip-flops. The
@@ -102,7 +102,7 @@ plusargs in ``design.json``.
        the partitions' latency from their timing models.
      - the skew and insertion script on every top with a clock tree, and
        flat timing (``make own-checks`` and ``own-checks-eco``,
-       ``runs/028``)
+       ``runs/032``)
    * - DR8
      - OpenSTA passes no clock through an ASAP7 ICG whose test enable is
        held at 1, so a flow that holds ``scan_en`` at 1 in ``shift`` leaves
@@ -111,7 +111,7 @@ plusargs in ``design.json``.
      - The flow's constraints leave ``scan_en`` free. Only sign-off's modes
        hold it by case analysis.
      - sign-off slack in ``shift`` at the fast corner, and the scan shift
-       simulation (``runs/028``)
+       simulation (``runs/032``)
    * - DR9
      - "Between the two middle taps" has no meaning for 3 or 5 taps, while
        the window offset TAPS/2 - 1 puts the point between taps 0 and 1 for
@@ -120,13 +120,13 @@ plusargs in ``design.json``.
      - The phase interpolates from window tap TAPS/2 - 1 to tap TAPS/2
        (integer division) for every tap count.
      - model tests of the coefficient table at 3, 4, 5 and 6 taps
-       (``make model-test`` in CI on the commit of ``runs/028``)
+       (``make model-test`` in CI on the commit of ``runs/032``)
    * - DR10
      - A full-scale sample 32767 + j32767 rotated by 45 degrees gives
        Q = 46340, which wraps to -19195 in 16 bits.
      - minor
      - The rotator rounds and saturates to 16 bits.
-     - bench run ``test=fullscale`` (sign-off ``bench``, ``runs/028``) and
+     - bench run ``test=fullscale`` (sign-off ``bench``, ``runs/032``) and
        the model's rotator test (CI)
    * - DR11
      - Measured from the first input to the last output, a frame of K chirps
@@ -137,7 +137,7 @@ plusargs in ``design.json``.
        inputs always valid and outputs always ready, and a set swap may cost
        at most 12 idle cycles per 2,048 samples.
      - bench run ``test=workload`` and its ``FIGURE samples_per_cycle``
-       (7.995, sign-off ``bench``, ``runs/028``)
+       (7.995, sign-off ``bench``, ``runs/032``)
    * - DR12
      - The kit's fakeram_256x64 model ORs new data into old, so a simulation
        with it corrupts the second fill of each set.
@@ -145,7 +145,7 @@ plusargs in ``design.json``.
      - The project's simulations use an overwriting model, and the project
        writes its own model of fakeram7_64x28.
      - every bench run (the second fill of each set is read back in
-       ``test=workload``), and the four-state Icarus run (``runs/028``)
+       ``test=workload``), and the four-state Icarus run (``runs/032``)
    * - DR13
      - A core sized from synthesis area at 54% lands near 59% once scan,
        taps, the clock tree and repair are added.
@@ -154,7 +154,7 @@ plusargs in ``design.json``.
        utilization is measured on the final layout as cells, taps and macros
        over the core.
      - the floorplan check in CI and on the final layout (54.3%,
-       ``runs/028``)
+       ``runs/032``)
    * - DR14
      - The stream budgets were read from the edge at the ``clk`` pin. With
        about 500 ps of insertion delay, the east register is clocked 70 ps
@@ -167,7 +167,7 @@ plusargs in ``design.json``.
        and the same mean over the top's own registers in a flat session,
        which also reads the partitions' registers.
      - sign-off's port budgets, and the flat timing script with the ECO's
-       550 ps output delay on the base layout (``runs/028``)
+       550 ps output delay on the base layout (``runs/032``)
    * - DR15
      - With the top's own clock stopped between frames, a stopped request
        or reset synchronizer would never see a ring access or a reset, and
@@ -177,14 +177,14 @@ plusargs in ``design.json``.
        the ungated clock, and the top's gate opens on the synchronized
        request and during reset.
      - bench run ``test=registers``: accesses and a reset after a long idle
-       (sign-off ``bench``, ``runs/028``)
+       (sign-off ``bench``, ``runs/032``)
    * - DR16
      - Scan shift paths behind an ICG whose test enable is held at 1 have no
        clock in OpenSTA, so a hold miss on a chain could pass unseen.
      - serious
      - Shift timing is run flat with ``scan_en`` free as well, and the run
        fails if any scan flip-flop has no clock.
-     - the flat timing script in ``shift`` (``runs/028``)
+     - the flat timing script in ``shift`` (``runs/032``)
    * - DR17
      - After a clk reset in mid-record with a source that keeps going, every
        later record of every frame lands one position off and takes the
@@ -193,7 +193,7 @@ plusargs in ``design.json``.
      - Software flushes each lane by a record count before the next start,
        or restarts the source at a frame's first record.
      - bench run ``test=clk_reset``: reset in mid-record, flush, then an
-       exact frame (sign-off ``bench``, ``runs/028``)
+       exact frame (sign-off ``bench``, ``runs/032``)
    * - DR18
      - If a partition's reply were still on ``cfg_out`` when its clock
        stops, the next access would see the old ``done`` and return the
@@ -205,7 +205,7 @@ plusargs in ``design.json``.
        checks it.
      - bench run ``test=registers``: reads of two partitions in a row
        between frames, with the assertion on (sign-off ``bench``,
-       ``runs/028``)
+       ``runs/032``)
    * - DR19
      - An access offered in the first ring cycle after a ring reset met a
        node still held in reset by its synchronizer and was lost, and the
@@ -214,27 +214,26 @@ plusargs in ``design.json``.
      - The ring link has a valid and ready handshake, with ready low until
        the node has left its synchronized reset.
      - bench run ``test=ring_reset``: accesses in the first ring cycle after
-       the reset (sign-off ``bench``, ``runs/028``)
+       the reset (sign-off ``bench``, ``runs/032``)
 
-The covering runs stand as follows. In the release run ``runs/028`` the
-partition's sign-off passes with the release bars, its bench among its
-checks, and the base's own checks all pass. DR4 passes with four register
-stages from the ring pins to ``cfg_in_*`` and five back, DR7 with 71.2 ps
-of skew and 570.5 ps of insertion over all registers at SS, DR14 and DR16
-with every flat session met and the ECO's 550 ps output delay met by
-249.8 ps on the base, DR13 at 54.3%, and DR8 in the scan shift simulation
-of all 14 chains. The top's sign-off, whose bench runs cover DR1 to DR3,
-DR10 to DR12, DR15 and DR17 to DR19 and whose ``ir`` and shift timing
-cover DR5 and DR8, passed with the release bars in ``runs/028`` (drop 1.787% on VDD and 1.665% on VSS against 2.0%, the
-partition's 0.934% and 0.850% against 1.0% in ``runs/017``). DR9 passes in
-the model tests of CI.
+The covering runs stand as follows. In the release run of release 1.1,
+``runs/032``, the partition's sign-off passes with the release bars, its
+bench among its checks, and the base's own checks all pass. DR4 passes with
+four register stages from the ring pins to ``cfg_in_*`` and five back, DR7
+with 55.2 ps of skew and 511.8 ps of insertion over all registers at SS,
+DR14 and DR16 with every flat session met and the ECO's 550 ps output delay
+met by 238.3 ps on the base, DR13 at 54.2%, and DR8 in the scan shift
+simulation of all 14 chains. The top's sign-off, whose bench runs cover DR1
+to DR3, DR10 to DR12, DR15 and DR17 to DR19 and whose ``ir`` and shift
+timing cover DR5 and DR8, passed with the release bars in ``runs/032``
+(drop at SS 1.262% on VDD and 1.603% on VSS against 2.0%, the partition's
+0.820% and 0.798% against 1.0%). DR9 passes in the model tests of CI.
 
 DR6 is closed by the revision's sign-off with the release bars in
-``runs/028`` (SIGNOFF PASS, 31 passed, ``record`` 22 of 22 on the recorded
-rows): the outputs meet 550 ps by 156.1 ps and ``m_axis_tready`` meets
-450 ps by 0.4 ps at SS, hold is met by 14.0 ps at FF, the frozen ports,
-logic, clock tree and outline show no change, and 0.46% of the base's
-cells were added or moved against the goal of 5%.
+``runs/032`` (SIGNOFF PASS): the outputs meet 550 ps by 153.6 ps and
+``m_axis_tready`` meets 450 ps by 25.4 ps at SS, hold is met by 14.1 ps at
+FF, the frozen ports, logic, clock tree and outline show no change, and
+0.31% of the base's cells were added or moved against the goal of 5%.
 
 Cases that were worked through and found sound: the read window across the
 four banks for odd starts, row wraps and both record edges; throughput

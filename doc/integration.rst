@@ -39,8 +39,8 @@ Every port delay counts from the mean clock arrival at the unit's own port
 registers, not from the edge at the ``clk`` pin. Chip integration must
 balance its own launch and capture registers for these ports to that
 arrival, so that the insertion delay inside the unit is absorbed by the
-chip's tree. At SS that arrival is 552.0 ps after the edge at the ``clk``
-pin (``runs/024``, see "Figures"), so a chip register that drives
+chip's tree. At SS that arrival is 488.3 ps after the edge at the ``clk``
+pin (``runs/032``, see "Figures"), so a chip register that drives
 ``s_axis_tdata`` must be clocked that much later than the edge the chip
 delivers to ``clk``. The data may then reach the pin up to 450 ps after that
 arrival, which leaves 520 ps (after the 30 ps of uncertainty) to the west
@@ -147,7 +147,7 @@ p, 0 to 7  ``clk``       chains 0 to 3 of partition p, in that order          4,
 The kit's scan flip-flop has only an inverted output, so a bit shifted
 through a chain with an odd number of flip-flops comes out inverted. The
 column "inverted" gives the result for each chain (``make check-scan-top``
-on the layout of ``runs/012``, which shifted every bit of every chain). The
+on the layouts of ``runs/032``, which shifted every bit of every chain). The
 chains are stitched after placement, so the RTL has no scan connection.
 
 Power
@@ -164,7 +164,7 @@ generated into ``signoff/rmc_top.bumps.toml`` by ``scripts/bump_points.tcl``.
 The unit's share of the static drop is 3% of VDD at SS, counted from the
 bumps: 1.0% inside a partition and 2.0% at the top. The chip's own drop in
 the package and up to the bumps is not part of it. The unit draws an
-estimated 702.8 mW at SS (``runs/031``), about 1.1 A at 0.63 V, nearly all
+estimated 701.8 mW at SS (``runs/032``), about 1.1 A at 0.63 V, nearly all
 of it in the SRAMs.
 
 The output-bus revision
@@ -204,12 +204,9 @@ four cells deep (``runs/020``, ``runs/024``). Built so on the top of
 the layers' own spacing they had missed by 10.7 ps, because the M7 wires
 beside the packed output tracks carry more coupling than the estimate
 ahead of routing sees (``runs/023``). Built on the final base, the
-revision meets the outputs by 151.4 ps and tready by 5.1 ps in the
-project's own timing of its extraction (``runs/024``). Sign-off with the
-release bars, from a clean checkout (``runs/027``), reads the outputs at
-+156.1 ps and tready at +0.4 ps, and passes every check but ``record``,
-for which ``runs/signoff.csv`` then had no row; a full run on the rows now
-recorded has not been made, so the revision is not yet signed off. It adds no register and touches no clock
+revision of release 1.1 meets the outputs by 153.6 ps and tready by
+25.4 ps in sign-off with the release bars, and tready by 25.4 ps in the
+project's flat timing (``runs/032``). It adds no register and touches no clock
 cell, and the cells it adds and moves are counted against 5% of the base's
 routed cells (``signoff/rmc_top_eco.toml``).
 
@@ -293,16 +290,8 @@ database and the output folder.
 Figures
 -------
 
-The base top's figures come from ``runs/024`` (the top's flow of commit
-``e709f05`` with its ECO stage), its final layout and the sign-off and own
-checks that ran on it. The partition's come from ``runs/022``, whose layout
-``runs/024`` kept and whose figures equal run E's (``runs/017``). The
-release runs ``runs/026`` and ``runs/027`` rebuilt both layouts from a
-clean checkout of the flow of commit ``5d721d4``: the partition's
-databases came out the same at every stage, and the top's routing and ECO
-logs the same, pass for pass. The rows of static drop and power are the
-exception: they give the SS figures of the layouts of the current flow
-(``runs/031``), whose top does not close yet.
+Every figure comes from release 1.1 (``runs/032``): its final layouts and
+the sign-off runs and own checks on them.
 
 .. list-table::
    :header-rows: 1
@@ -315,59 +304,59 @@ exception: they give the SS figures of the layouts of the current flow
    * - die of ``rmc_top``
      - 466.128 × 460.08 um
      - no
-     - ``runs/024``
+     - ``runs/032``
    * - die of ``rmc_bank``
      - 103.464 × 206.28 um
      - no
-     - ``runs/022``
+     - ``runs/032``
    * - mean ``clk`` arrival at the port registers
-     - 552.0 ps SS, 434.5 TT, 369.4 FF
+     - 488.3 ps SS, 380.7 TT, 320.3 FF
      - no
-     - ``runs/024``
+     - ``runs/032``
    * - insertion over all registers, flat (limit 595 ps)
-     - 570.5 ps SS, 409.2 FF
+     - 511.8 ps SS, 354.7 FF
      - yes
-     - ``runs/024``
+     - ``runs/032``
    * - skew over all registers, flat (limit 100 ps)
-     - 71.2 ps SS, 76.8 FF
+     - 55.2 ps SS, 66.2 FF
      - yes
-     - ``runs/024``
+     - ``runs/032``
    * - setup slack at SS in ``func``
-     - +39.3 ps
+     - +49.8 ps
      - yes
-     - ``runs/024``
+     - ``runs/032``
    * - hold slack at FF
-     - +14.9 ps
+     - +14.1 ps
      - yes
-     - ``runs/024``
+     - ``runs/032``
    * - ``m_axis_*`` at 550 ps output delay on the base layout
-     - met by 249.8 ps
+     - met by 238.3 ps
      - yes
-     - ``runs/024``
+     - ``runs/032``
    * - ``m_axis_*`` at 550 ps on the north edge (revision, sign-off's timing)
-     - outputs met by 156.1 ps, ``m_axis_tready`` (450 ps) met by 0.4 ps
+     - outputs met by 153.6 ps, ``m_axis_tready`` (450 ps) met by 25.4 ps
      - yes
-     - ``runs/027``
+     - ``runs/032``
    * - cells of the base added or moved by the revision (goal 5%)
-     - 0.46% of 27,546
+     - 0.31% of 26,908
      - no
-     - ``runs/027``
+     - ``runs/032``
    * - static drop at the top at SS, VDD and VSS (share 2.0%)
-     - 1.263%, 1.603%
+     - 1.262%, 1.603% (revision: 1.262%, 1.603%)
      - yes
-     - ``runs/031``
+     - ``runs/032``
    * - static drop in a partition at SS, VDD and VSS (share 1.0%)
      - 0.820%, 0.798%
      - yes
-     - ``runs/031``
+     - ``runs/032``
    * - power at SS
-     - 702.8 mW
+     - 701.8 mW (revision: 702.4 mW)
      - yes
-     - ``runs/031``
+     - ``runs/032``
    * - scan chains 0 to 7, 8 and 9
      - 4,355, 3,627 and 182 flip-flops
      - no
-     - ``runs/024``
+     - ``runs/032``
 
 The mean arrivals are sign-off's figures (``clocks``), and the insertion
 and skew come from ``make check-clock-tree``. The ``m_axis_*`` margin comes
@@ -377,17 +366,16 @@ the floorplan checks.
 Limitations and open items
 --------------------------
 
-- The base design (the partition and the top) has SIGNOFF PASS with the
-  release bars from a clean checkout (``runs/026``, ``runs/027``). The
-  output-bus revision failed only ``record`` in ``runs/027`` (no row of its
-  figures in ``runs/signoff.csv``); its rows are now recorded, and the full
-  run that would read them has not been made, so it is not signed off and
-  release 1.0 has not been made. ``make handoff`` built and read back the
-  views of both revisions from the layouts of ``runs/027``.
+- Both revisions and the partition have SIGNOFF PASS with the release
+  bars (release 1.1, ``runs/032``), and ``make handoff`` built and read back
+  the views of both revisions from its layouts.
 - Sign-off's DRC ran on 442 of the top's 2,209 windows and of the
-  revision's, and on 47 of the partition's 231 (four more draws of the
-  partition's passed, ``runs/027``).
-- The partition is about 50% over its planned 26,000 cells (``runs/001``).
+  revision's, and on 47 of the partition's 231.
+- The router kept markers of its own after the top's ECO (101) and after
+  the revision's (68), which sign-off's routing, LVS and DRC checks do not
+  find (``runs/032``).
+- The partition is about 70% over its planned 26,000 cells (43,711 routed,
+  ``runs/032``).
 - In ``rmc_top_shift.sdc`` ``scan_en`` is held at 1. OpenSTA passes no clock
   through an ASAP7 ICG whose test enable is 1, so a timer that does the same
   sees the gated registers unclocked in ``shift``. Our flat timing check

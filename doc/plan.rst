@@ -239,15 +239,14 @@ The plan sized the partition at about 26,000 cells and the top at about
 14,000, which gives the specification's figure of about 222,000 for the unit
 of eight partitions and the top. ``TAPS`` was set to 3, the least it may be,
 because that comes nearest the plan (``runs/001``). The layouts of
-``runs/027``, the clean release run of commit ``1d60410``, hold 1.7 times as
-many cells:
+release 1.1 (``runs/032``) hold 1.7 times as many cells:
 
 ===========================  ========  ============  ========  =================
 level                        planned   synthesized   routed    routed cell area
 ===========================  ========  ============  ========  =================
-rmc_bank                     26,000    39,524        43,821    5,541.7 um2
-rmc_top                      14,000    21,120        27,546    3,692.3 um2
-unit (8 × rmc_bank and top)  222,000   337,312       378,114   48,025.5 um2
+rmc_bank                     26,000    39,524        43,711    5,530.6 um2
+rmc_top                      14,000    21,120        26,908    3,635.2 um2
+unit (8 × rmc_bank and top)  222,000   337,312       376,596   47,880.0 um2
 ===========================  ========  ============  ========  =================
 
 Cells are counted as sign-off counts placed cells, that is, standard cells
@@ -255,12 +254,14 @@ with a signal pin. Ties, buffers and clock-tree cells are therefore counted,
 while fill, taps and macros are not. Synthesized counts come from the flow's
 hierarchical synthesis report (``synth_stat.txt``, macros aside), and routed
 counts and areas from the final database (``6_final.odb``, for the top after
-its ECO stage). The 46,255 routed cells of ``runs/017`` include the
-partition's 2,434 taps, while the top's 27,546 leave out its 17,195. With taps
-the top holds 44,741 cells and the unit 414,781.
+its ECO stage). With its 2,452 taps the partition holds 46,163 cells, the
+top with its 17,195 holds 44,103, and the unit 413,407.
 
 The plan gave a figure for each level only, so the tables below compare
-synthesis with the routed layout for each unit. A unit is the instance below
+synthesis with the routed layout for each unit. They were counted on the
+layouts of release 1.0 (``runs/027``: 43,821 cells in the partition, 27,546
+in the top), whose synthesis is that of release 1.1; the units of release
+1.1 were not counted again. A unit is the instance below
 the level, and its cells are those whose hierarchical name starts with it.
 The synthesized count of a unit includes the buffers that synthesis made,
 which placement removes (2,811 in the partition and 1,977 in the top), and
@@ -364,11 +365,11 @@ moves utilization by at most one step each way, 54 × (0.432 / 102.384 +
 Before routing it judges the planned figure, and on a routed layout the
 measured one.
 
-The synthesis of ``runs/027`` gives 4,812 um2 of cells (39,524 cells), for
-which the same sizing gives 20,977 um2, still inside that core. Its routed
-partition holds 5,541.7 um2 of cells, 1.15 times the synthesized area as
-planned, with 71.0 um2 of taps and 5,793.5 um2 of macros. That is 54.3% of
-the core.
+The synthesis of release 1.1 (``runs/032``) gives 4,812 um2 of cells
+(39,524 cells), for which the same sizing gives 20,977 um2, still inside
+that core. Its routed partition holds 5,530.6 um2 of cells, 1.15 times the
+synthesized area as planned, with its taps and 5,793.5 um2 of macros. That
+is 54.2% of the core.
 
 The eight 256x64 macros (16.72 × 42 um) stand in two columns flush with the
 west and east core edges. Set A is in the west column, mirrored so that its
@@ -397,7 +398,7 @@ grid up, which gives 466.128 × 460.08 um (214,456 um2, against the
 216,000 um2 allowed), against about 436 × 432 um at the planning estimate.
 The core is 465.048 × 459.0 um (213,457 um2), and the partitions take
 170,740 um2 of it. Of the 42,717 um2 left, the top's routed cells take
-3,692.3 um2 and its taps 501.4 um2 (``runs/027``), about a tenth, so the
+3,635.2 um2 and its taps 501.4 um2 (``runs/032``), about a tenth, so the
 top's outline follows from the partitions and not from its own cell count.
 
 The north row (partitions 0 to 3, west to east) is placed R0 and the south
@@ -435,10 +436,10 @@ cross its M6 pins, so the sideways drop along M6 is counted at the partition
 level. Every 256x64 macro is counted at 6 mW and every 64x28 at 1 mW.
 
 Static drop and power are judged at SS (0.63 V, 100 C), like every other
-target, with each SRAM at its stated power. The unit draws 702.8 mW there,
+target, with each SRAM at its stated power. The unit draws 701.8 mW there,
 about 1.1 A at some 3.3 W/mm2, most of it in the partitions' SRAMs
-(``runs/031``, an estimate). The partition drops 0.820% on VDD and 0.798% on
-VSS at SS, and the top 1.263% and 1.603%. The top routes no signal above M7, so its M8 and M9 straps are 1.8 um
+(``runs/032``, an estimate). The partition drops 0.820% on VDD and 0.798% on
+VSS at SS, and the top 1.262% and 1.603% (``runs/032``, estimates). The top routes no signal above M7, so its M8 and M9 straps are 1.8 um
 wide (under the deck's 2 um limit) at a 5.6 um pitch, a third of each layer
 for each net; at 1.6 um every 20 um the mesh alone gave 5% of drop. Over the
 partitions the top's M7 straps stand 2.8125 um apart, four times as close as

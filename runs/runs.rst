@@ -530,3 +530,33 @@ without macros. DRC is the router's marker count.
      - --
      - --
      - ``031_ir_at_ss.rst``
+   * - 032 release 1.1
+     - rmc_bank
+     - the partition of ``runs/031``; SIGNOFF PASS with ``--record`` and then with the release bars on a clean clone of ``1aae96f``: drop 0.820% and 0.798% at SS, 86.5 mW
+     - +36.6
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 5,530.6
+     - ``032_release_1_1.rst``
+   * - 032 release 1.1
+     - rmc_top
+     - the top with ``u_cfg_ctrl`` held above the south channel (``d330fe4``), ECO and swap: port skew 23.3 ps, drop 1.262% and 1.603% at SS, 701.8 mW; every own check passes; SIGNOFF PASS with ``--record`` and with the release bars; the ECO's router left 101 markers of its own
+     - +49.8
+     - 0
+     - +14.1
+     - 0
+     - 101 (ECO), 0 before
+     - 3,635.2
+     - ``032_release_1_1.rst``
+   * - 032 release 1.1
+     - rmc_top_eco
+     - the revision on that top: tready +25.4 ps at 450 ps, outputs +153.6 ps at 550 ps, 0.31% added or moved, drop 1.262% and 1.603% at SS; every own check passes; SIGNOFF PASS with ``--record`` and with the release bars; its router left 68 markers of its own
+     - +25.4 (tready at 450 ps), +153.6 (outputs at 550 ps)
+     - 0
+     - +14.1
+     - 0
+     - 68
+     - 3,642.6
+     - ``032_release_1_1.rst``

@@ -10,16 +10,16 @@ and the register ring node, in ASAP7 at 1.0 GHz.
 
 ![rmc_top routed](doc/images/rmc_top_routed.png)
 
-The top's final layout of `runs/024` (flow of commit `e709f05`, its ECO
-stage included; `runs/027` and the release run `runs/028` rebuilt the same
-database): eight partitions in two rows, the spine between them with
-the stream slices and control, the output slices at its east end
+The top's final layout of `runs/032` (release 1.1, flow of commit
+`d330fe4`, its ECO stage and Vt swap included): eight partitions in two
+rows, the spine between them with the stream slices and control, the
+output slices at its east end, and the ring node in the south channel
 (`make image-top STAGE=6_final`). The output-bus revision, with the
-`m_axis_*` pins on the east half of the north edge, is drawn with what
-its ECO changed picked out in `doc/images/rmc_top_eco_changes.png`, and its
+`m_axis_*` pins on the east half of the north edge, is drawn with what its
+ECO changed picked out in `doc/images/rmc_top_eco_changes.png`, and its
 north-east corner, with the pin band and the M7 routes into it, in
-`doc/images/rmc_top_eco_corner.png` (`make image-eco`, layouts of
-`runs/027`).
+`doc/images/rmc_top_eco_corner.png` (`make image-eco
+ECO_CORNER=375,420,467,461`, layouts of `runs/032`).
 
 The specification is in `doc/`: `plan.rst` (structure, arithmetic,
 floorplan, clocking, power, budgets), `interface.rst` (ports, registers,
@@ -28,149 +28,126 @@ each). Run records are in `runs/`, with `runs/runs.rst` as their index.
 
 ## Status
 
-**The design at `main` is not signed off.** Static drop and power are now
-judged at SS (0.63 V, 100 C), like every other target (`[power] corner` in
-the locked limits). Release 1.0 was judged at TT, and at SS its partition
-drops 1.153% on VDD and 1.049% on VSS against its 1.0% share (`runs/031`).
-The flow at `main` has a new power grid (commit `55a5b6f`: the top's M7
+**Release 1.1 is commit `0a7c9e1`, tagged `v1.1`.** Every level has
+SIGNOFF PASS with the release bars, with static drop and power judged at
+SS (0.63 V, 100 C) as the locked limits say (`[power] corner`). The release
+run (`runs/032`) was `make release` on a clean clone of that commit, with
+`build/` the kept build of the record run before it: every stage of layout,
+the own checks and the hand-off were current by their keys (the content of
+their inputs) and were not run again. The partition's sign-off with the
+release bars was current from a first attempt on a clean clone of
+`1aae96f`, whose keys are the same; the top's and the revision's ran with
+the release bars at `0a7c9e1`, which makes them wait for the partition's
+(they had failed `levels` and `record` when started beside it).
+
+Against release 1.0 the flow has a new power grid (`55a5b6f`: the top's M7
 straps over the partitions at 2.8125 um in place of 5.625 um, each
-coefficient SRAM centred on an M6 supply pair) and a Vt swap in the
-partition's final stage (`ec009de`). Its layouts, from a clean clone, gave
-in `runs/031`:
-
-- `rmc_bank`: **SIGNOFF PASS** (28 passed, not yet run with the release
-  bars): static drop at SS 0.820% on VDD and 0.798% on VSS, power 86.5 mW at
-  SS, setup +36.6 ps, hold +14.6 ps (estimates).
-- `rmc_top`: **SIGNOFF FAIL** on `clocks`, 28 passed: port skew at SS
-  82.7 ps against 50 ps. Static drop at SS 1.263% on VDD and 1.603% on VSS,
-  power 702.8 mW at SS (estimates). The own checks of clock tree (insertion
-  635.6 ps, skew 146.6 ps) and flat timing (setup -7.6 ps) fail as well.
-  The cause is found; its fix (`d330fe4`) is judged only at the tree stage
-  so far (see "Open items").
-- `rmc_top_eco`: built on that top (0.55% of the base's cells added or
-  moved), not yet judged.
-
-**Release 1.0 is commit `e1adf1c`, tagged `v1.0`**, with power and drop
-judged at TT. The release run `runs/028` (`make release` from a clean clone
-of that commit, with an empty `build/`) rebuilt every stage of both levels
-and the revision with the databases of `runs/027`, SHA-1 for SHA-1, and was
-resumed once on its kept `build/` for the revision's sign-off, its own
-checks and the hand-off.
+coefficient SRAM centred on an M6 supply pair), a Vt swap in the
+partition's final stage (`ec009de`), and the registers of `u_cfg_ctrl` held
+above the south channel during the top's global placement (`d330fe4`), so
+that the clock tree's region stays on the spine. Release 1.0's partition
+dropped 1.153% on VDD and 1.049% on VSS at SS against its 1.0% share
+(`runs/031`).
 
 - `rmc_bank`: SIGNOFF PASS with the release bars (29 passed,
-  `runs/028`): setup +47.2 ps, hold +11.4 ps, die 103.464 x 206.28 um
-  (21,343 um2), 54.3% utilization, 88.4 mW at TT (estimate).
+  `runs/032`): static drop at SS 0.820% on VDD and 0.798% on VSS, power
+  86.5 mW at SS, setup +36.6 ps, hold +14.6 ps (estimates), die
+  103.464 x 206.28 um (21,343 um2), 54.2% utilization.
 - `rmc_top`: SIGNOFF PASS with the release bars (30 passed, DRC among
-  them, `runs/028`): setup +39.3 ps at SS, hold +14.9 ps at FF, power
-  718.8 mW at TT, static drop at TT 1.787% on VDD and 1.665% on VSS
-  (`runs/027`, same databases), all estimates. Die 466.128 x 460.08 um
-  (214,456 um2).
+  them, `runs/032`): setup +49.8 ps at SS, hold +14.1 ps at FF, port skew
+  23.3 ps at SS, static drop at SS 1.262% on VDD and 1.603% on VSS, power
+  701.8 mW at SS (estimates). Die 466.128 x 460.08 um (214,456 um2).
 - `rmc_top_eco`: SIGNOFF PASS with the release bars (31 passed,
-  `record` 22 of 22, `runs/028`): `m_axis_tready` at 450 ps +0.4 ps,
-  outputs at 550 ps +156.1 ps, hold +14.0 ps at FF, frozen ports, logic,
-  clock tree and outline unchanged, 0.46% of the base's cells added or
-  moved (goal 5%), static drop at TT 1.787% and 1.666%, power 719.4 mW at
-  TT (estimates).
-- Every own check passed on the layouts of `runs/028`, and `make handoff`
+  `runs/032`): `m_axis_tready` at 450 ps +25.4 ps, outputs at 550 ps
+  +153.6 ps, hold +14.1 ps at FF, frozen ports, logic, clock tree and
+  outline unchanged, 0.31% of the base's cells added or moved (goal 5%),
+  static drop at SS 1.262% and 1.603%, power 702.4 mW at SS (estimates).
+- Every own check passed on the layouts of `runs/032`, and `make handoff`
   wrote and read back the views of both revisions and the partition (25
   files in its MANIFEST).
 
+Release 1.0 is commit `e1adf1c`, tagged `v1.0`, with power and drop judged
+at TT (`runs/028`).
+
 The RTL is frozen at commit `03a49f3` (`doc/plan.rst`, "RTL freeze").
-`signoff/pending` is empty: the top's miss at `main` is a failure of the
-layout, which is being worked on, and is listed under "Open items".
+`signoff/pending` is empty.
 
 ## Targets and results
 
-The static drop and power rows give the SS figures of `main`'s layouts
-(`runs/031`). Every other figure is release 1.0's: they come from the
-layouts that `runs/027` rebuilt from a clean checkout
-(flow of commit `5d721d4`). `runs/028` rebuilt every database of both
-levels and the revision with the same SHA-1 from commit `e1adf1c` (release
-1.0), and its sign-off and own check figures for the base and the revision
-equal those below. Where `runs/027` did not
-measure a figure again, the row names the earlier run that measured the
-same layout: `runs/026` and `runs/027` rebuilt the partition of `runs/022`
-and the top of `runs/024` with the same router and ECO logs, pass for pass,
-and the revision of `runs/024` and `runs/025` is built by the same script
-on that top. Layout figures rest on the SRAMs' typical-only timing views
-with a 10% derate, so they are estimates, as is power, in which each SRAM
-counts at its stated 6 or 1 mW.
+Every figure is release 1.1's, from the layouts of `runs/032` and the
+sign-off runs and own checks on them, unless the row names another run;
+those rows' figures do not depend on the layout. Layout figures rest on
+the SRAMs' typical-only timing views with a 10% derate, so they are
+estimates, as is power, in which each SRAM counts at its stated 6 or 1 mW.
 
 | target | limit | base: rmc_top and rmc_bank | revision: rmc_top_eco | run |
 |---|---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | rmc_bank +47.2 ps; rmc_top +39.3 ps | +0.4 ps (`m_axis_tready`) | `runs/027` |
-| hold at FF, and in shift at every corner | 0 ps | rmc_bank +11.4 ps; rmc_top +14.9 ps at FF, +25.3 ps at TT, +26.7 ps at SS | +14.0 ps at FF, +26.8 ps at SS | `runs/027`, `runs/024` |
-| `m_axis_*` outputs | 400 ps output delay (base), 550 ps (revision) | met by 249.8 ps at 550 ps on the east edge (`make check-eco-budget`) | sign-off +156.1 ps | `runs/027` |
-| `m_axis_tready` input | 450 ps input delay | met | sign-off +0.4 ps, own flat timing +0.4 ps | `runs/027` |
-| ECO size | at most 5% of the base's routed cells added or moved | -- | 0.46% of 27,546 (16 added, 112 moved; 103 more resized in place, 24 removed) | `runs/027` |
-| throughput, eight lanes | at least 7.95 samples per cycle | 7.995 | same RTL | sign-off `bench`, `runs/027` |
-| partition size | about 26,000 cells (limit 52,000) | 39,524 synthesized, 43,821 routed (46,255 with its 2,434 taps) | same partition | `doc/plan.rst`, `runs/027` |
-| top size | about 14,000 cells (limit 28,000) | 21,120 synthesized, 27,546 routed (44,741 with its 17,195 taps) | 27,538 (16 added, 24 removed) | `doc/plan.rst`, `runs/027` |
-| unit size, eight partitions and the top | about 222,000 cells | 337,312 synthesized, 378,114 routed (414,781 with taps), 1.7 times the estimate | 378,106 | `doc/plan.rst`, `runs/027` |
-| die area | rmc_bank 21,450 um2, rmc_top 216,000 um2 | rmc_bank 103.464 x 206.28 um (21,343 um2), rmc_top 466.128 x 460.08 um (214,456 um2) | same die | `runs/027`, `runs/024` |
-| partition utilization | 54% on the final layout | 54.3% routed (floorplan check, band 53.2 to 54.8%) | same partition | `runs/027` |
-| read address to rotated output | at most 13 cycles | 10 stages to the FIFO, 11 to the port | same | `make check-depth`, `runs/027` |
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns | rmc_bank +36.6 ps; rmc_top +49.8 ps | +25.4 ps (`m_axis_tready`) | `runs/032` |
+| hold at FF, and in shift at every corner | 0 ps | rmc_bank +14.6 ps; rmc_top +14.1 ps at FF, +22.5 ps at TT, +31.7 ps at SS | +14.1 ps at FF, +31.7 ps at SS | `runs/032` |
+| `m_axis_*` outputs | 400 ps output delay (base), 550 ps (revision) | met by 238.3 ps at 550 ps on the east edge (`make check-eco-budget`) | sign-off +153.6 ps | `runs/032` |
+| `m_axis_tready` input | 450 ps input delay | met | sign-off +25.4 ps, own flat timing +25.4 ps | `runs/032` |
+| ECO size | at most 5% of the base's routed cells added or moved | -- | 0.31% of 26,908 (16 added, 68 moved; 69 more resized in place, 27 removed) | `runs/032` |
+| throughput, eight lanes | at least 7.95 samples per cycle | 7.995 | same RTL | sign-off `bench`, `runs/032` |
+| partition size | about 26,000 cells (limit 52,000) | 39,524 synthesized, 43,711 routed (46,163 with its 2,452 taps) | same partition | `doc/plan.rst`, `runs/032` |
+| top size | about 14,000 cells (limit 28,000) | 21,120 synthesized, 26,908 routed (44,103 with its 17,195 taps) | 26,897 (16 added, 27 removed) | `doc/plan.rst`, `runs/032` |
+| unit size, eight partitions and the top | about 222,000 cells | 337,312 synthesized, 376,596 routed (413,407 with taps), 1.7 times the estimate | 376,585 | `doc/plan.rst`, `runs/032` |
+| die area | rmc_bank 21,450 um2, rmc_top 216,000 um2 | rmc_bank 103.464 x 206.28 um (21,343 um2), rmc_top 466.128 x 460.08 um (214,456 um2) | same die | sign-off `goals`, `runs/032` |
+| partition utilization | 54% on the final layout | 54.2% routed (floorplan check, band 53.2 to 54.8%) | same partition | `runs/032` |
+| read address to rotated output | at most 13 cycles | 10 stages to the FIFO, 11 to the port | same | `make check-depth`, `runs/032` |
 | unit pin to partition port | at most 5 cycles | streams 2 each way, ring to cfg_in 4, cfg_out to ring 5 | same | `make check-depth`, `runs/004` |
-| channels between partitions | at most 12 um | 11.93 um | same floorplan | floorplan check, `runs/027` |
-| SLVT share | at most 32% | rmc_bank 23.9%, rmc_top 0.5% | passes (`check-vt-top` on its netlist) | `make check-vt-bank`, `check-vt-top`, `runs/027` |
-| line and branch coverage | 90% | rmc_top 99.1% and 98.6%; rmc_bank 99.3% and 98.4% | same RTL | sign-off `coverage`, `runs/013`, `runs/017` |
-| mutants (all, control) | 26 of 30, 14 of 20 | rmc_top 27 and 20; rmc_bank 29 and 19, every survivor argued equivalent | same RTL | sign-off `mutants`, `runs/013`, `runs/027` |
-| skew, insertion delay over all registers | 100 ps, 595 ps | 71.2 ps and 570.5 ps at SS, 76.8 and 409.2 ps at FF | 71.2 and 569.9 ps at SS, 76.8 and 408.6 ps at FF | `make check-clock-tree`, `-eco`, `runs/027` |
-| flat timing across the hierarchy | met | all six sessions pass: setup +18.9 ps, hold +11.3 ps at FF in func and +19.3 ps in shift | all six pass: setup +0.4 ps, hold +11.3 ps at FF in func and +19.3 ps in shift | `make check-flat-timing`, `-eco`, `runs/027` |
-| slew over the flat design, partitions' cells included | 320 ps (the cells' Liberty limit) | met: worst 274.3 ps at SS and 221.0 ps at FF | met: 274.3 ps at SS and 221.0 ps at FF | `make check-flat-slew`, `-eco`, `runs/027` |
-| scan shift through every chain | every bit | every bit of all 4 partition chains and all 10 top chains (longest 4,355 flip-flops) | all 10 top chains | `make check-scan-bank`, `check-scan-top`, `runs/027` |
-| control outputs known after reset (four-state) | none unknown | none unknown | none unknown | `make check-xreset`, `runs/027` |
-| static IR drop at SS, and power | 1.0% partition, 2.0% top | `main`: rmc_bank 0.820% VDD, 0.798% VSS, 86.5 mW; rmc_top 1.263% VDD, 1.603% VSS, 702.8 mW (release 1.0's partition at SS: 1.153%, 1.049%) | not yet measured at SS | sign-off `ir`, `power`, `runs/031` |
-| slew, capacitance and fanout (sign-off `electrical`) | Liberty limits, fanout 32 | met at both levels | met (19 of 19) | sign-off `electrical`, `runs/027` |
-| clock slew | 60 ps at TT | rmc_bank 22.8 ps; rmc_top 27.4 ps | 27.4 ps | sign-off `clocks`, `runs/017`, `runs/027` |
-| idle power between frames | at most 15% of full load, at SS | 6.94% at SS (1.19% at TT) | 6.95% at SS (1.19% at TT) | `make check-idle-power`, `-eco`, `runs/027` |
-| routing, DRC, LVS | clean | no router marker at either level; routing, DRC and LVS pass at both levels | no router marker; routing, DRC (442 of 2,209 windows) and LVS pass | sign-off `routing`, `drc`, `lvs`, `runs/027` |
+| channels between partitions | at most 12 um | 11.93 um | same floorplan | floorplan check, `runs/032` |
+| SLVT share | at most 32% | rmc_bank 24.0%, rmc_top 0.4% | passes (`check-vt-top` on its netlist) | `make check-vt-bank`, `check-vt-top`, `runs/032` |
+| line and branch coverage | 90% | rmc_top 99.1% and 98.6%; rmc_bank 99.3% and 98.4% | same RTL | sign-off `coverage`, `runs/032` |
+| mutants (all, control) | 26 of 30, 14 of 20 | rmc_top 27 and 20; rmc_bank 29 and 19, every survivor argued equivalent | same RTL | sign-off `mutants`, `runs/013`, `runs/032` |
+| skew, insertion delay over all registers | 100 ps, 595 ps | 55.2 ps and 511.8 ps at SS, 66.2 and 354.7 ps at FF | 55.2 and 511.7 ps at SS, 66.1 and 354.6 ps at FF | `make check-clock-tree`, `-eco`, `runs/032` |
+| flat timing across the hierarchy | met | all six sessions pass: setup +36.6 ps, hold +14.1 ps at FF in func and +19.3 ps in shift | all six pass: setup +25.4 ps, hold +14.1 ps at FF in func and +19.3 ps in shift | `make check-flat-timing`, `-eco`, `runs/032` |
+| slew over the flat design, partitions' cells included | 320 ps (the cells' Liberty limit) | met: worst 267.4 ps at SS and 225.0 ps at FF | met: 280.8 ps at SS and 225.0 ps at FF | `make check-flat-slew`, `-eco`, `runs/032` |
+| scan shift through every chain | every bit | every bit of all 4 partition chains and all 10 top chains (longest 4,355 flip-flops) | all 10 top chains | `make check-scan-bank`, `check-scan-top`, `runs/032` |
+| control outputs known after reset (four-state) | none unknown | none unknown | none unknown | `make check-xreset`, `runs/032` |
+| static IR drop at SS, and power at SS | 1.0% partition, 2.0% top | rmc_bank 0.820% VDD, 0.798% VSS, 86.5 mW; rmc_top 1.262% VDD, 1.603% VSS, 701.8 mW | 1.262% VDD, 1.603% VSS, 702.4 mW | sign-off `ir`, `power`, `runs/032` |
+| slew, capacitance and fanout (sign-off `electrical`) | Liberty limits, fanout 32 | met at both levels | met (19 of 19) | sign-off `electrical`, `runs/032` |
+| clock slew | 60 ps at TT | rmc_bank 26.5 ps; rmc_top 33.7 ps | 33.7 ps | sign-off `clocks`, `runs/032` |
+| idle power between frames | at most 15% of full load, at SS | 6.86% at SS (1.08% at TT) | 6.86% at SS (1.08% at TT) | `make check-idle-power`, `-eco`, `runs/032` |
+| routing, DRC, LVS | clean | sign-off's routing, DRC and LVS pass at both levels; the router left no marker in the partition and in the top before its ECO, and 101 of its own after the top's ECO (see "Open items") | sign-off's routing, DRC (442 of 2,209 windows) and LVS pass; the revision's router left 68 markers of its own | sign-off `routing`, `drc`, `lvs`, `runs/032` |
 
 ## Open items
 
-- The top at `main` misses sign-off's port skew at SS (82.7 ps against
-  50 ps) and the own clock-tree and flat-timing checks (`runs/031`). Global
-  placement pulled 37 registers of `u_cfg_ctrl` up to 123 um down the south
-  channel towards the ring pins, so the tree builder's region spans the
-  channel as well as the spine, and the spine's east end hangs from one
-  long leaf net. Since `d330fe4` global placement holds the 95 registers of
-  `u_cfg_ctrl` in a small box above the south channel, which put the tree's
-  region back on the spine at the tree stage, and the routed top's ECO
-  then began from setup +48.4 ps and hold +3.4 ps (+27.3 and -36.9 ps
-  without it); the final layout with that fix has not been judged yet.
-- The revision at `main` is built and not judged, and its static drop at SS
-  is not measured. With the denser M7 straps its pin band reaches
-  x = 381.9 um, 26 um further west than before.
-- No release has been made at `main`; `runs/signoff.csv` still holds
-  release 1.0's figures, so `record` will need `--record` once the top
-  closes.
-- `m_axis_tready` meets 450 ps by 0.4 ps in release 1.0's revision, in sign-off's
-  timing and in the project's flat timing, so nothing is left to spare
-  there.
+- The router's own markers after the top's ECO (101: 70 of metal spacing,
+  66 of them at clock nets with the tree's double-spacing rule; 18 shorts
+  on M2 and M3, 16 of them at nets of cells the ECO added, split tie cells,
+  hold and slew buffers; 13 end-of-line and cut spacings) and after the
+  revision's (68, 24 of them shorts on M2 to M7 at the spine's east end,
+  33 of the 68 at `m_axis_*` port nets).
+  Sign-off's `routing` check, which holds nets with a non-default rule to
+  the LEF's spacing, its `lvs` (no short, no open, from the GDS) and its
+  `drc` passed on both final layouts, and a `check_drc` probe over the
+  region of the top's shorts found no short. Why the router kept them has
+  not been found (`runs/032`).
 - Sign-off's DRC runs on 442 of the top's 2,209 windows (and of the
   revision's) and on 47 of the partition's 231, so the other windows have
-  not been checked by it. Four more draws of the partition's windows
-  (`--seed 1` to `4`) passed in `runs/027`; how far the draws overlap was
-  not counted, and the top's windows were not drawn again.
-- A release took six and a half hours on the slower of the machines it has
-  run on (381 minutes on the critical path of `runs/028`, see "Build
-  graph"). On the machine of `runs/031` the partition took 31 minutes and the
-  top 36 minutes to route (`runs/031`).
-- Release 1.0's revision has the wires of 30 nets rerouted outside its
-  ECO's list, 22 of them clock nets, for router markers that hold the clock
-  tree's 36 nm rule at pin wires the LEF accepts; every clock arrival came
-  0.5 to 2.5 ps earlier (`runs/029`). Since commit `1cc23f9` the revision
-  routes its routed clock nets without the rule (`flow/rmc_top_eco/eco.tcl`),
-  which kept every clock wire of the base and passed sign-off in `runs/030`
-  on the release run's databases. It has not been released.
+  not been checked by it. Four more draws of release 1.0's partition
+  windows (`--seed 1` to `4`) passed in `runs/027`; no further draws were
+  made on release 1.1's layouts.
+- The release run of `runs/032` reused the kept build of the record run
+  before it: its layout stages, own checks and hand-off were current by
+  their keys and did not run again. Release 1.0 (`runs/028`) rebuilt every
+  stage from an empty `build/`; release 1.1 was not rebuilt so.
+- A release from an empty `build/` takes about four hours on the machine of
+  `runs/031` and `runs/032` (the critical path: partition 31 minutes, the
+  top to its routing about 45, the ECO 41, the swap 6, the revision 75 and
+  its sign-off 62), and six and a half on the slowest machine it has run
+  on (`runs/028`, see "Build graph").
 - Mutants: 3 of 30 survive at the top and 1 of 30 and 1 of 20 in the
   partition. Each is argued equivalent at the ports in `runs/013`, backed by
   36 hashed bench runs; none is proved, and sign-off has no way to list one.
-- The unit holds 378,114 routed cells against the specification's estimate
+- The unit holds 376,596 routed cells against the specification's estimate
   of about 222,000, at three taps, the least the tap count allows
   (`doc/plan.rst`, "Size").
 - Timing, drop and power figures rest on the SRAMs' typical-only views with
   a 10% derate, so they are estimates.
+- `diag/` and `make trace-revision-route` traced the revision's router on
+  copies of release 1.0's build (commit `e1adf1c`, `runs/029`); they stand
+  outside the build and CI and were not run on release 1.1's layouts.
 
 A check this project writes was seen to fail on a bad input
 (`make check-selftest`); the assertions in the top were seen to fire on
@@ -220,7 +197,8 @@ clean clone of commit `e1adf1c` with an empty HOME passed all 12 steps in
 one on a clean clone of `1ca50fe` (the release's records and `diag/`) in
 23 minutes, beside nothing else. On the machine of `runs/031` a run on a clean
 clone of `5247002` passed all 12 steps in 12 minutes, beside the top's
-routing.
+routing, and one on a clean clone of `0a7c9e1` (release 1.1) in 16
+minutes, beside the top's and the revision's sign-off runs of the release.
 
 `build/` is where every run writes. It is best made a link to a cache folder
 outside the checkout.
@@ -275,3 +253,10 @@ from its beginning once resumed. The job counts are part of the sign-off
 stages' keys: the revision's sign-off of `runs/028` ran at eight, so on
 that build `make stages` lists it as changed unless `ECO_SIGNOFF_JOBS=8`
 is given.
+
+On the machine of `runs/031` and `runs/032` the stages took, in minutes:
+the partition 31 from synthesis to its views, the top about 45 from
+synthesis to routing, 5 for its final stage, 41 for the ECO and 6 for the
+swap, the revision 75 and its sign-off 62 (six jobs); beside them the
+partition's sign-off took 18 and the top's 72 (five jobs), DRC ending
+last, and the own checks 34 and 32.
